@@ -1,0 +1,476 @@
+Interface
+=========
+
+guava_ulc takes four 25GBASE-R lanes from the remote units and sends one O-RAN uplink stream to the uplink MAC. This chapter gives everything that can be seen at the ports and in the registers. The internal structure is in the design specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.0625 GHz core clock
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     - 1 each
+     -
+     - recovered lane clocks, 390.625 MHz +/-100 ppm
+   * - ``laneN_rxd``
+     - in
+     - 64
+     - ``rx_clkN``
+     - PCS data, byte 0 in bits 7:0
+   * - ``laneN_rxc``
+     - in
+     - 8
+     - ``rx_clkN``
+     - control flag of each byte, bit 0 for byte 0
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``core_clk``
+     - output stream, byte 0 in bits 7:0
+   * - ``m_axis_tkeep``
+     - out
+     - 16
+     - ``core_clk``
+     - valid bytes, contiguous from byte 0
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - last beat of a packet
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     -
+   * - ``st_time``
+     - in
+     - 24
+     - ``core_clk``
+     - hub symbol time {frameId, subframeId, slotId, symbolId}
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rx0_rst_n`` to ``rx3_rst_n``
+     - in
+     - 1 each
+     - async
+     - lane resets, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers and opens every clock gate
+   * - ``scan_in``
+     - in
+     - 12
+     -
+     - chain inputs, chains 0 to 3 in ``rx_clk0`` to ``rx_clk3``, 4 to 11 in ``core_clk``
+   * - ``scan_out``
+     - out
+     - 12
+     -
+     - chain outputs
+
+``scan_en`` and ``test_mode`` must be low in functional operation.
+
+Lane input
+----------
+
+Each lane carries the 64-bit PCS interface of a 25GBASE-R receiver. A control byte is one with its ``laneN_rxc`` bit set. The block recognizes these control characters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Character
+     - Code
+     - Meaning
+   * - Idle
+     - 0x07
+     - between frames
+   * - Start (/S/)
+     - 0xFB
+     - first byte of a frame, in byte 0 of a word only
+   * - Terminate (/T/)
+     - 0xFD
+     - byte after the last byte of the frame, in any byte
+   * - Error (/E/)
+     - 0xFE
+     - the frame is marked bad
+
+A frame starts with a word whose byte 0 is /S/ and whose bytes 1 to 7 are the preamble and SFD, which are not checked. The data bytes follow in the next words, from the destination MAC address to the FCS. The frame ends at the first /T/. A word inside a frame that holds any other control byte, a frame longer than 1,536 bytes from destination address to FCS, or a frame shorter than 64 bytes ends the frame as bad. A /S/ in byte 4 of a word is not supported and the frame is ignored until the next /S/ in byte 0. The FCS is the Ethernet CRC-32 over all bytes from the destination address to the end of the payload. A frame whose FCS is wrong or that is marked bad is dropped whole and counted in ``FCS_ERRORS``.
+
+Every lane must deliver the U-plane sections of a symbol in ascending (eAxC, startPrbu) order, as the DU's C-plane orders them, and symbols in time order. This is an interface rule of the block. A section that breaks it will be counted as late and dropped when a higher key of the same symbol has already been emitted.
+
+U-plane frames
+--------------
+
+A lane frame is an Ethernet frame with an optional IEEE 802.1Q tag (0x8100 and two bytes of tag control, ignored), EtherType 0xAEFE, and one eCPRI message. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Accepted values
+   * - 0 to 5
+     - destination MAC address
+     - any
+   * - 6 to 11
+     - source MAC address
+     - any
+   * - 12 to 13
+     - EtherType, or 0x8100 followed by a tag and then the EtherType
+     - 0xAEFE
+   * - +0
+     - eCPRI revision (bits 7:4), reserved, C (bit 0)
+     - revision 1, C = 0
+   * - +1
+     - eCPRI message type
+     - 0x00 (IQ data) or 0x20 (configuration)
+   * - +2 to +3
+     - eCPRI payload size, bytes after the common header
+     - see below
+   * - +4 to +5
+     - PC_ID, used as the eAxC
+     - any
+   * - +6 to +7
+     - SEQ_ID
+     - ignored
+   * - +8
+     - dataDirection (bit 7), payloadVersion (bits 6:4), filterIndex (bits 3:0)
+     - dataDirection 0, payloadVersion 1
+   * - +9
+     - frameId
+     - within -4 to +3 of the frameId of ``st_time``
+   * - +10 to +11
+     - subframeId (15:12), slotId (11:6), symbolId (5:0)
+     - any
+   * - +12 onwards
+     - one or more sections
+     -
+
+Each section is a 6-byte header followed by its PRBs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 3
+     - sectionId (31:20), rb (19), symInc (18), startPrbu (17:8), numPrbu (7:0)
+   * - 4
+     - udCompHdr, which must be 0x91 (9-bit block floating point)
+   * - 5
+     - reserved
+   * - 6 onwards
+     - numPrbu PRBs of 28 bytes
+
+A PRB is one byte of udCompParam, whose bits 3:0 are the exponent, and 27 bytes that hold 24 mantissas of 9 bits, two's complement, most significant bit first, in the order I0, Q0, I1, Q1 up to Q11. The eCPRI payload size must equal 8 plus the sum over the sections of 6 + 28 x numPrbu. Bytes after the payload and before the FCS are padding and are ignored.
+
+A message may carry up to four sections, and each must have numPrbu from 1 to 255. A section is dropped and counted as a format drop (``FORMAT_DROPS``) when its frameId is out of range, its udCompHdr is not 0x91, numPrbu is 0, it is the fifth or a later section of its message, or dataDirection or payloadVersion is wrong. A message whose payload size disagrees with its sections, or which ends before its payload size, is dropped whole as a format drop. A section whose eAxC matches no valid gain-table entry is dropped and counted in ``EAXC_MISSES``. Frames of another EtherType or another eCPRI message type are dropped and counted in ``OTHER_FRAMES``.
+
+Output stream
+-------------
+
+Each combined section leaves as one O-RAN U-plane packet on the AXI4-Stream, without preamble or FCS, which the MAC adds. The packet has the layout of a lane frame without the 802.1Q tag, with exactly one section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 5
+     - destination MAC address
+     - ``OUT_DST_MAC``
+   * - 6 to 11
+     - source MAC address
+     - ``OUT_SRC_MAC``
+   * - 12 to 13
+     - EtherType
+     - 0xAEFE
+   * - 14
+     - eCPRI revision and C
+     - 0x10
+   * - 15
+     - message type
+     - 0x00
+   * - 16 to 17
+     - payload size
+     - 14 + 28 x numPrbu
+   * - 18 to 19
+     - PC_ID
+     - eAxC of the section
+   * - 20 to 21
+     - SEQ_ID
+     - sequence number of the gain-table entry (15:8), 0x80
+   * - 22
+     - dataDirection, payloadVersion, filterIndex
+     - 0x10 + filterIndex
+   * - 23 to 25
+     - frameId, subframeId, slotId, symbolId
+     - from the section
+   * - 26 to 29
+     - sectionId, rb, symInc, startPrbu, numPrbu
+     - from the section
+   * - 30
+     - udCompHdr
+     - 0x91
+   * - 31
+     - reserved
+     - 0x00
+   * - 32 onwards
+     - numPrbu combined PRBs of 28 bytes
+     -
+
+The header fills exactly two beats, and PRB 0 starts in byte 0 of the third beat. The sequence number is an 8-bit count for each gain-table entry, which starts at 0 after reset and counts the packets sent for that entry. ``m_axis_tkeep`` is all ones on every beat but the last. The stream never drops ``m_axis_tvalid`` inside a packet, except during a core reset.
+
+Packets leave in ascending key order, where the key is (frameId, subframeId, slotId, symbolId, eAxC, startPrbu). Two frameIds are compared by their signed 8-bit difference. Configuration answers are placed between data packets and do not take part in the order.
+
+Combining
+---------
+
+For each PRB of a section, each of the 24 mantissas of the output is formed from the same mantissa of every partner lane L (the lanes whose section with this key was combined). With lane mantissa m_L, lane exponent e_L and the gain g_L (12 bits, unsigned, 0x800 is unity) of the section's gain-table entry for lane L, the exact sum is
+
+   s = sum over L of m_L x g_L x 2^e_L
+
+and the output value is s / 2^11 in block floating point. The output exponent e is the smallest of 0 to 15 for which every one of the 24 values floor(s / 2^(11+e)) lies in -256 to 255. If none does, e is 15. Each output mantissa is s / 2^(11+e) rounded half away from zero and saturated to -256 to 255.
+
+Partners must agree on startPrbu, numPrbu, sectionId and filterIndex. The lowest-numbered lane among the partners gives the header fields of the output. A lane whose section disagrees with it is dropped for that section and counted in ``MISMATCH_DROPS``.
+
+Ordering and waiting
+--------------------
+
+A section is emitted when every lane that it must wait for has shown it, or a later key, or when its late window has run. A lane is waited for when it is enabled in ``LANE_ENABLE``, is not in reset, is set in the lane mask of the section's gain-table entry, and has not yet delivered a key at or above the section's key. The late window is ``LATE_WINDOW`` core cycles from the commit of the earliest partner (commit is the insertion of the section after its frame's FCS passed). The window is cut, and the cut counted in ``WINDOW_CUTS``, when any enabled lane not in reset has no free section tag, or fewer than 64 free PRB slots, or fewer than 8 when that lane holds the section at the head of its queue. Emission after a window that ran is counted in ``WINDOW_EXPIRIES``.
+
+A section whose key is at or below the last emitted key, whether it arrives at commit or is found at the head of its queue, is dropped and counted in ``LATE_DROPS``. The last emitted key, and each lane's record of the highest key delivered, are forgotten when the frameId of ``st_time`` is more than four frames past them. This lets the block restart after a long idle or a wrong timestamp.
+
+Each lane holds up to 8 committed sections (``SECTION_TAGS``) and 256 PRBs. A section that does not find its PRB slots free, or finds no free section tag at commit, is dropped and counted in ``OVERFLOW_DROPS``.
+
+Capacity
+--------
+
+With ``SECTION_TAGS`` = 8, each lane carries without loss any traffic in which the committed but not yet emitted sections of a lane never exceed 8 and their PRBs never exceed 256. A message of up to four sections can always commit when the lane has four free tags. At the full lane rate with 52-PRB sections a lane commits one section every 0.49 us, so eight tags and 256 slots cover up to about 1.8 us of lane skew before the slot cut applies. Single-PRB sections at full rate commit every 31 core cycles, so eight tags cover about 230 core cycles of skew.
+
+Configuration messages
+----------------------
+
+A configuration message is a lane frame of eCPRI message type 0x20 (from the standard's reserved range), with this payload after the eCPRI common header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - transaction ID, returned in the answer
+   * - 2
+     - command count, 1 to 4
+   * - 3
+     - reserved, 0
+   * - 4 onwards
+     - commands of 8 bytes: operation (0x01 read, 0x02 write), reserved, register address (2 bytes), data (4 bytes)
+
+The payload size must be 4 + 8 x count. Any other size or count, or an unknown operation, drops the message and counts it in ``CONFIG_DROPS`` of its lane. The message takes effect only after its FCS has passed. Commands are carried out in order. A lane holds one message until its answer has been accepted on the output. A further configuration message that arrives on that lane meanwhile is dropped and counted in ``CONFIG_DROPS``, so a manager must wait for each answer before it sends the next message on that lane. Messages held on several lanes are served in turn, starting after the lane served last.
+
+The answer is sent on the output between data packets. Its destination MAC is the request's source MAC, and its source MAC is the request's destination MAC. The eCPRI header is 0x10, 0x20 and the request's payload size. Byte 3 of the payload holds the lane number, and every command is returned with its data field set to the register's value after the command. Reads of an unknown address return 0, and writes to it are ignored.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. Bits not listed read as 0 and are ignored on write. Every register returns to its reset value on a core reset. Counters are 32 bits, wrap, and are cleared by a write of any value. When a write and an event meet a counter in the same cycle, the counter takes the count of that cycle's events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - 31:0
+     - 0x554C4301
+     - read only
+   * - 0x0004
+     - ``LANE_ENABLE``
+     - 3:0
+     - 0xF
+     - lanes that take part in combining
+   * - 0x0008
+     - ``LATE_WINDOW``
+     - 11:0
+     - 2125
+     - late window in core cycles
+   * - 0x0010
+     - ``OUT_DST_MAC_HI``
+     - 15:0
+     - 0
+     - bytes 0 and 1 of the output destination MAC
+   * - 0x0014
+     - ``OUT_DST_MAC_LO``
+     - 31:0
+     - 0
+     - bytes 2 to 5
+   * - 0x0018
+     - ``OUT_SRC_MAC_HI``
+     - 15:0
+     - 0
+     - bytes 0 and 1 of the output source MAC
+   * - 0x001C
+     - ``OUT_SRC_MAC_LO``
+     - 31:0
+     - 0
+     - bytes 2 to 5
+   * - 0x0100 + 16 x i
+     - ``GAIN_KEY_i``
+     - 31, 19:16, 15:0
+     - 0, 0xF, 0
+     - entry i (0 to 15): valid, lane mask, eAxC
+   * - 0x0104 + 16 x i
+     - ``GAIN_01_i``
+     - 27:16, 11:0
+     - 0x800, 0x800
+     - gains of lanes 1 and 0
+   * - 0x0108 + 16 x i
+     - ``GAIN_23_i``
+     - 27:16, 11:0
+     - 0x800, 0x800
+     - gains of lanes 3 and 2
+   * - 0x0200 + 32 x N
+     - ``FRAMES_N``
+     - 31:0
+     - 0
+     - frames of lane N whose FCS passed
+   * - 0x0204 + 32 x N
+     - ``FCS_ERRORS_N``
+     - 31:0
+     - 0
+     - frames dropped for FCS, length or a control character
+   * - 0x0208 + 32 x N
+     - ``LATE_DROPS_N``
+     - 31:0
+     - 0
+     - sections dropped as late
+   * - 0x020C + 32 x N
+     - ``OVERFLOW_DROPS_N``
+     - 31:0
+     - 0
+     - sections dropped for lack of slots or tags
+   * - 0x0210 + 32 x N
+     - ``MISMATCH_DROPS_N``
+     - 31:0
+     - 0
+     - sections dropped for disagreeing with their partners
+   * - 0x0214 + 32 x N
+     - ``FORMAT_DROPS_N``
+     - 31:0
+     - 0
+     - sections or messages dropped for their format or frameId range
+   * - 0x0218 + 32 x N
+     - ``CONFIG_DROPS_N``
+     - 31:0
+     - 0
+     - configuration messages dropped
+   * - 0x021C + 32 x N
+     - ``EB_STATUS_N``
+     - 31:16, 3:0
+     - 0
+     - elastic buffer overflows (saturating), peak fill in words; cleared by a write
+   * - 0x0300
+     - ``SECTIONS_OUT``
+     - 31:0
+     - 0
+     - sections emitted
+   * - 0x0304
+     - ``PRBS_OUT``
+     - 31:0
+     - 0
+     - combined PRBs emitted
+   * - 0x0308
+     - ``WINDOW_EXPIRIES``
+     - 31:0
+     - 0
+     - sections emitted after their window ran
+   * - 0x030C
+     - ``WINDOW_CUTS``
+     - 31:0
+     - 0
+     - sections emitted because a window was cut
+   * - 0x0310
+     - ``EAXC_MISSES``
+     - 31:0
+     - 0
+     - sections whose eAxC matched no entry
+   * - 0x0314 + 4 x N
+     - ``OTHER_FRAMES_N``
+     - 31:0
+     - 0
+     - good frames of another EtherType or message type on lane N
+
+A gain-table entry that is written while sections of its eAxC are queued or being combined gives either the old or the new gains to those sections, and the order is free. When two entries hold the same eAxC the lowest-numbered valid one is used.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own domain. Each reset must be held low for at least 50 ns, with all five clocks running. This covers 16 cycles of the slowest lane clock, the two-stage synchronizers on either side of each elastic buffer, and the flush of the core pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - clears the core domain, the configuration and counters included, flushes every elastic buffer and resets every lane receiver. ``m_axis_tvalid`` is low while the core domain is in reset, and ``m_axis_tready`` is ignored.
+   * - ``rxN_rst_n``
+     - lane N drops the frame in flight, and the words of lane N are ignored while it lasts. Sections of lane N that were already committed are kept and still combined. The merge does not wait for lane N while its reset lasts. The counters and configuration are kept.
+
+The AXI4-Stream interface is reset as a whole. The MAC's stream input must be reset by ``core_rst_n``, since a packet in progress is cut without ``m_axis_tlast``. A lane frame whose /S/ arrives in the first cycle after its lane reset ends is received normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A merge read and a parser write on the same macro pair in one cycle
+     - The read goes first. The parser holds up to two PRBs and the lane never loses data for it, since reads take one cycle in eight.
+   * - Configuration messages held on several lanes
+     - Served in turn, after the lane served last.
+   * - A commit against a decision in flight
+     - A section that commits while the merge decides a higher key is either emitted later in order or dropped as late. It is never emitted after a higher key.
+   * - A counter event and a write to that counter
+     - The counter takes that cycle's events.
+   * - A gain write and a section of that eAxC
+     - Either gain, the order is free.
+   * - Traffic and a lane reset
+     - The frame in flight is dropped, committed sections are kept.
+   * - Traffic and the core reset
+     - Everything in flight is lost, and the output packet is cut.

@@ -1,0 +1,201 @@
+Design specification
+====================
+
+guava_ulc combines the uplink of four O-RAN fronthaul lanes into one stream for a DAS hub. Each lane brings a 25GBASE-R PCS word (64 data bits and 8 control bits) on its own recovered clock. The block checks each frame, crosses it into the 1.0625 GHz core clock, unpacks the block-floating-point PRBs of its U-plane sections into a reorder buffer, waits for the same section from the partner lanes, and emits the gain-weighted sum, recompressed, as O-RAN packets on a 128-bit AXI4-Stream. The design is one flat level in ASAP7, named ``guava_ulc``, with eight ``fakeram_256x128`` macros. The ports, packet formats and registers are given in the interface chapter, and this chapter does not repeat them.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - ``lane_rx``
+     - 4
+     - ``rx_clkN``
+     - port registers, frame delineation on /S/ and /T/, CRC-32 check, elastic buffer words
+   * - ``elastic_buffer``
+     - 4
+     - both
+     - 8 words with Gray pointers each way, flush on either reset
+   * - ``parser``
+     - 4
+     - core
+     - Ethernet, eCPRI and O-RAN headers, PRB packing, pending section tags, configuration messages
+   * - ``reorder_buffer``
+     - 4
+     - core
+     - macro pair, slot occupancy, sorted tag queue with ages, progress key
+   * - ``merge``
+     - 1
+     - core
+     - oldest-section select, partner wait, late drop, window cut
+   * - ``reader``
+     - 1
+     - core
+     - one PRB read from every partner pair every 8 cycles, header hand-off to the egress
+   * - ``combine``
+     - 1
+     - core
+     - decompress, gain, sum, recompress
+   * - ``egress``
+     - 1
+     - core
+     - packet assembly, configuration answers, skid buffer
+   * - ``control``
+     - 1
+     - core
+     - registers, counters, configuration messages
+
+A lane word enters ``lane_rx`` through a port register, is checked and written into the elastic buffer in the next lane cycle. The parser reads it in the core domain, packs each PRB into a 220-bit word and writes it into the lane's macro pair at the lane's write pointer. When the frame's FCS result arrives, the parser hands the frame's section tags to the reorder buffer, which inserts them into its sorted queue. The merge compares the four queue heads, decides which section goes next and which lanes are its partners, and gives it to the reader. The reader reads the section's PRBs from all partner pairs at once, one PRB every 8 core cycles, and the combine turns each set into one recompressed PRB for the egress.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in the SDC
+     - Uncertainty (setup, hold)
+     - Registers
+   * - ``core_clk``
+     - 941 ps
+     - 30 ps, 8 ps
+     - elastic buffer read side, parser onwards, all macros
+   * - ``rx_clkN``
+     - 2559.7 ps (390.625 MHz plus 100 ppm)
+     - 60 ps, 8 ps
+     - ``lane_rx`` and the elastic buffer write side
+
+The five clocks are mutually asynchronous. In scan shift (``scan_en`` and ``test_mode`` at 1) every root runs at 100 MHz. Chains never mix clock domains.
+
+Every reset synchronizer (``reset_sync``) asserts its output as soon as its input falls and releases it after two clock edges. Its output is used as a synchronous reset in its domain, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` selects the raw reset in place of the synchronizer output. Each domain has these reset sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset
+     - Source
+   * - ``rx_clkN``
+     - lane receiver
+     - ``rxN_rst_n`` through ``reset_sync`` in ``rx_clkN``, or ``core_rst_n`` through a second ``reset_sync`` in ``rx_clkN``
+   * - ``rx_clkN``
+     - elastic buffer write pointer
+     - ``core_rst_n`` through ``reset_sync`` in ``rx_clkN`` only
+   * - ``core_clk``
+     - everything
+     - ``core_rst_n`` through ``reset_sync`` in ``core_clk``
+   * - ``core_clk``
+     - lane N state
+     - ``rxN_rst_n`` through ``bit_sync`` (two plain flops) in ``core_clk``
+
+A lane reset enters the core domain through two plain flops, so that both of its edges are synchronous there. An asynchronously asserted lane reset would reach the tag queue and the occupancy map in different cycles while the core keeps running, and a section could be committed whose slots were already returned. The elastic buffer write pointer is kept through a lane reset, and the read side flushes by copying the synchronized write pointer while the lane is in reset. A pointer that jumps to zero during a lane reset would be seen by the read side as a Gray code that changes in several bits at once.
+
+The minimum reset length of 50 ns holds 19 cycles of the slowest lane clock. A core reset needs 1 lane cycle for the write pointer to clear, 2 lane cycles of margin for the asynchronous assertion, and 3 core cycles for the cleared pointer to reach the read side, all while the read side is still in reset. A lane reset needs 3 core cycles to reach the parser. 50 ns covers both with a wide margin, and it is also the shortest pulse that the hub's reset logic produces.
+
+Every clock gate (``clock_gate``, an ``ICGx1`` cell) is enabled while its domain is in reset, so that gated registers see the synchronous reset. Its test enable is ``scan_en`` or ``test_mode``.
+
+Units
+-----
+
+Lane receiver
+~~~~~~~~~~~~~
+
+``lane_rx`` registers ``laneN_rxd`` and ``laneN_rxc`` at the port. In the next lane cycle it updates the frame state, the byte count and the CRC, and writes one word into the elastic buffer for every word of a frame after the /S/ word. A word holds 64 data bits, the count of valid bytes (0 to 8), a start flag on the first word of the frame, a last flag, and an error flag that is valid with the last flag. The word that holds /T/ in byte 0 is written with a count of 0, so the last flag always comes in a word of its own or with the final data bytes. The CRC is checked by its residue: the CRC-32 register, started at all ones and updated over every byte including the FCS, must end at 0xDEBB20E3. Words while the lane is in reset are ignored, and a frame in progress ends without a last word.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer holds 8 words. The write side writes one word in each lane cycle in which ``lane_rx`` has one, and cannot stall. A write into a full buffer is dropped and raises an overflow event, which reaches the core domain through a toggle and a ``bit_sync`` and is counted in ``EB_STATUS``. The 4-bit write and read pointers cross in Gray code through ``bit_sync`` stages. The read side presents a registered word to the parser and advances when the parser takes it. Its fill (synchronized write pointer minus read pointer) is tracked as a peak in ``EB_STATUS``. The core domain reads faster than the lane writes (1,062.5 MHz against 390.6 MHz), so the fill is set by the synchronizer delay and the parser's holds, and stays at 4 words or fewer in normal operation.
+
+Parser
+~~~~~~
+
+The parser collects the lane bytes in a byte buffer and takes fields from its head: the Ethernet header, an optional 802.1Q tag, the eCPRI and O-RAN headers, then for each section a 6-byte header and its 28-byte PRBs. Each PRB is written to the reorder buffer as a 220-bit word: bits 3:0 hold the exponent, and bits 12:4, 21:13 and so on up to 219:211 hold the 24 mantissas in the order I0, Q0 up to Q11.
+
+For each section the parser signals its start to the reorder buffer, which records the first slot, and writes its PRBs. It keeps up to four pending tags. Each holds the section's key, numPrbu, sectionId, filterIndex, rb, symInc, udCompHdr, the index of its gain-table entry (looked up by eAxC when the section header is parsed) and its first slot. A section that fails the format rules, the frameId range check or the gain-table lookup is not written at all and is counted. When the frame's last word arrives with a good FCS the pending tags are handed to the reorder buffer, one per cycle. When it arrives bad, or the frame is cut by a lane reset or a new start word, the parser aborts the frame and the reorder buffer returns every slot written since the frame began.
+
+A configuration message is kept in a hold buffer of its lane (header fields and up to four commands) and offered to ``control`` after its FCS passed. The buffer is released when control reports that the answer was accepted by the egress.
+
+The frameId range check compares the section's frameId with the frameId of ``st_time``, registered at the port. A signed 8-bit difference outside -4 to +3 drops the section.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Each reorder buffer has two ``sram_256x128`` macros side by side, so that one address of the pair holds a 256-bit word, of which bits 219:0 are used. The macro inputs are driven by registers in the pair's channel and the read data is registered there too. A read from the reader has priority over a write. The parser's PRBs wait in a two-word buffer while reads take the macro.
+
+A 256-bit occupancy map marks the slots that hold a PRB of a live section. The write pointer advances by one slot for each PRB. If the slot under the write pointer is occupied the PRB is discarded, and at the end of the section the reorder buffer returns the section's slots, rewinds the write pointer to the section's first slot, and reports the section as overflowed. Returning a range of slots clears the map bits from the first slot up to, but not including, the last one plus one, modulo 256, in one cycle. A read clears the bit of its slot.
+
+The tag queue holds ``SECTION_TAGS`` entries sorted by key, smallest at the head. Each entry has an age counter that starts at insertion, counts core cycles and saturates at ``LATE_WINDOW``. An entry is expired when its age has reached the window. A tag from the parser is inserted unless its key is at or below the last emitted key (late) or the queue is full (overflow). In both cases its slots are returned and the drop is counted. The reorder buffer also keeps the lane's progress key, the largest key that reached insertion, inserted or not. The progress key and the last emitted key are treated as absent once the frameId of ``st_time`` is more than four frames past them.
+
+The merge removes an entry by its identity, which is its first slot, since slots are owned by one section at a time. An entry that is removed as dropped has its slots returned at once. An entry that is removed for emission has its slots freed one by one as the reader reads them.
+
+Merge
+~~~~~
+
+The merge decides in a loop of three core cycles.
+
+1. Compare. The four registered heads are compared pairwise. The smallest valid head is the candidate, and every head is also compared with the last emitted key.
+2. Decide. If any head is at or below the last emitted key, every such head is removed as dropped and counted as late, and nothing is emitted. Otherwise the partners are the lanes whose head equals the candidate, the lowest-numbered partner is the reference, and a partner whose PRB count, sectionId or filterIndex differs from the reference is removed as dropped and counted as a mismatch. The candidate is emitted when no lane is waited for, when the window of any partner has expired, or when the window is cut. Emission needs the reader's descriptor buffer to be free.
+3. Pop. The reorder buffers remove the decided entries. The next compare sees the new heads.
+
+On emission the last emitted key moves to the candidate at the end of the decide cycle. A section that commits during the loop is checked against the last emitted key at its insertion, and again when it reaches the head, so a partner that commits while a decision is in flight is dropped as late and not emitted a second time.
+
+A lane is waited for when it is enabled, not in reset, set in the lane mask of the candidate's gain-table entry, not a partner, and its progress key is absent or below the candidate. The window is cut when any enabled lane not in reset has no free tag, or fewer than ``CUT_SLOTS`` (64) free slots, or fewer than ``CUT_SLOTS_HEAD`` (8) when that lane is a partner. A partner lane's slots start to free as soon as the section is emitted, and at one read in 8 cycles against at most one write in 9.4 cycles at the full lane rate, 8 free slots suffice. The 64-slot threshold covers one 53-PRB section being written into a lane that must wait for the emission of another lane's section.
+
+Reader
+~~~~~~
+
+The reader takes a descriptor from the merge (reference tag, partner lanes, and the first slot of each partner) and passes the header fields to the egress at once. It then reads PRB i of the section at slot (first slot + i) modulo 256 from every partner's pair in the same cycle, one PRB every 8 core cycles, while it holds a credit. It starts with 4 credits, spends one for each PRB read, and gets one back each time the egress takes a PRB from its buffer. The read data reaches the combine 3 cycles after the read is issued, together with the partner lanes, the gain-table entry and the section's first and last PRB flags, which the reader delays to match.
+
+Combine
+~~~~~~~
+
+The combine has 24 multipliers of 9 by 12 bits and takes a PRB in four cycles, six mantissas of each lane a cycle. Each product is shifted left by its lane exponent, and the four lanes are summed into a 38-bit value. The output exponent needs all 24 sums, so the sums are collected in four cycles before the exponent is chosen from their magnitudes, and then shifted, rounded and saturated. The arithmetic is given exactly in the interface chapter. The first recompressed values reach the egress 7 cycles after the read data arrives.
+
+Egress
+~~~~~~
+
+The egress keeps a queue of two section headers from the reader and a buffer of 4 combined PRBs. It sends the two header beats of a section while the combine works, then packs the 28-byte PRBs into 16-byte beats. Configuration answers from control go out only between packets. The output is registered, with a two-entry skid buffer on ``m_axis_tready``, so that ``m_axis_tready`` reaches only a few gates. When ``m_axis_tready`` stays low the skid buffer fills, the egress stops taking PRBs, the reader runs out of credits and stops reading, and the merge stops once its descriptor buffer is full. Nothing in between is lost.
+
+Control
+~~~~~~~
+
+``control`` holds the registers and counters of the interface chapter. It serves the lanes' held configuration messages in turn, carries out their commands one per cycle, and builds the answer for the egress. The counters take event pulses from the other units, one or two per cycle each.
+
+Latency and throughput
+----------------------
+
+A section's first combined PRB must leave within 24 core cycles of its last partner's FCS check, with the output idle and no older section pending. The budget follows, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - /T/ word in the port register, CRC check and elastic buffer write, Gray pointer synchronized, word read
+     - 6
+   * - parser hand-off and tag insertion
+     - 2
+   * - merge compare and decide
+     - 2
+   * - read issue, macro read, read register
+     - 3
+   * - combine to the first recompressed values
+     - 7
+   * - egress beat with the first PRB byte (header already sent)
+     - 2
+   * - margin
+     - 2
+
+The testbench measures ``FIGURE latency_cycles`` from the first ``core_clk`` edge after the last partner's /T/ word is sampled at its lane port to the cycle in which the beat holding the first byte of the section's first combined PRB is accepted on the output. ``FIGURE prb_cycles`` is the mean number of core cycles between combined PRBs while every lane has a backlog of committed partners and ``m_axis_tready`` is high. One combined PRB every 8 core cycles is 133 M PRB/s, and one full 25G lane carries at most 112 M PRB/s.
+
+Sizing
+------
+
+``SECTION_TAGS`` sets the size of the tag queues, which are the largest part of the design that can move. It is set within 4 to 16 after the first synthesis so that the placed instance count comes nearest to 50,000. The capacity that each value carries is given in the interface chapter.

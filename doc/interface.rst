@@ -267,7 +267,7 @@ Ordering and waiting
 
 A section is emitted when every lane that it must wait for has shown it, or a later key, or when its late window has run. A lane is waited for when it is enabled in ``LANE_ENABLE``, is not in reset, is set in the lane mask of the section's gain-table entry, and has not yet delivered a key at or above the section's key. The late window is ``LATE_WINDOW`` core cycles from the commit of the earliest partner (commit is the insertion of the section after its frame's FCS passed). The window is cut, and the cut counted in ``WINDOW_CUTS``, when any enabled lane not in reset has no free section tag, or fewer than 64 free PRB slots, or fewer than 8 when that lane holds the section at the head of its queue. Emission after a window that ran is counted in ``WINDOW_EXPIRIES``.
 
-A section whose key is at or below the last emitted key, whether it arrives at commit or is found at the head of its queue, is dropped and counted in ``LATE_DROPS``. The last emitted key, and each lane's record of the highest key delivered, are forgotten when the frameId of ``st_time`` is more than four frames past them. This lets the block restart after a long idle or a wrong timestamp.
+A section whose key is at or below the last emitted key, whether it arrives at commit or is found at the head of its queue, is dropped and counted in ``LATE_DROPS``. The last emitted key, and each lane's record of the highest key delivered, are forgotten as soon as their frameId leaves the accepted range around ``st_time`` (4 frames behind to 3 ahead). This lets the block restart at once after a long idle or a wrong timestamp.
 
 Each lane holds up to 8 committed sections (``SECTION_TAGS``) and 256 PRBs. A section that does not find its PRB slots free, or finds no free section tag at commit, is dropped and counted in ``OVERFLOW_DROPS``.
 

@@ -131,7 +131,7 @@ Each reorder buffer has two ``sram_256x128`` macros side by side, so that one ad
 
 A 256-bit occupancy map marks the slots that hold a PRB of a live section. The write pointer advances by one slot for each PRB. If the slot under the write pointer is occupied the PRB is discarded, and at the end of the section the reorder buffer returns the section's slots, rewinds the write pointer to the section's first slot, and reports the section as overflowed. Returning a range of slots clears the map bits from the first slot up to, but not including, the last one plus one, modulo 256, in one cycle. A read clears the bit of its slot.
 
-The tag queue holds ``SECTION_TAGS`` entries sorted by key, smallest at the head. Each entry has an age counter that starts at insertion, counts core cycles and saturates at ``LATE_WINDOW``. An entry is expired when its age has reached the window. A tag from the parser is inserted unless its key is at or below the last emitted key (late) or the queue is full (overflow). In both cases its slots are returned and the drop is counted. The reorder buffer also keeps the lane's progress key, the largest key that reached insertion, inserted or not. The progress key and the last emitted key are treated as absent once the frameId of ``st_time`` is more than four frames past them.
+The tag queue holds ``SECTION_TAGS`` entries sorted by key, smallest at the head. Each entry has an age counter that starts at insertion, counts core cycles and saturates at ``LATE_WINDOW``. An entry is expired when its age has reached the window. A tag from the parser is inserted unless its key is at or below the last emitted key (late) or the queue is full (overflow). In both cases its slots are returned and the drop is counted. The reorder buffer also keeps the lane's progress key, the largest key that reached insertion, inserted or not. The progress key and the last emitted key are treated as absent as soon as their frameId leaves the accepted range (a signed 8-bit difference from the frameId of ``st_time`` outside -4 to +3), the same test that the parser applies to a new section.
 
 The merge removes an entry by its identity, which is its first slot, since slots are owned by one section at a time. An entry that is removed as dropped has its slots returned at once. An entry that is removed for emission has its slots freed one by one as the reader reads them.
 
@@ -140,7 +140,7 @@ Merge
 
 The merge decides in a loop of three core cycles.
 
-1. Compare. The four registered heads are compared pairwise. The smallest valid head is the candidate, and every head is also compared with the last emitted key.
+1. Compare. The four registered heads, and with them the four progress keys of the same cycle, are sampled and compared pairwise. The smallest valid head is the candidate, and every head is also compared with the last emitted key.
 2. Decide. If any head is at or below the last emitted key, every such head is removed as dropped and counted as late, and nothing is emitted. Otherwise the partners are the lanes whose head equals the candidate, the lowest-numbered partner is the reference, and a partner whose PRB count, sectionId or filterIndex differs from the reference is removed as dropped and counted as a mismatch. The candidate is emitted when no lane is waited for, when the window of any partner has expired, or when the window is cut. Emission needs the reader's descriptor buffer to be free.
 3. Pop. The reorder buffers remove the decided entries. The next compare sees the new heads.
 

@@ -23,6 +23,9 @@ Each case is a folder ``tests/cases/NAME/`` of plain hexadecimal files that ``$r
    * - ``answers.hex``
      - 145 bits
      - the beats of every configuration answer, in output order
+   * - ``masks.hex``
+     - 145 bits
+     - one line for each line of ``answers.hex``, with a 1 in every bit that is compared and a 0 in every bit that is printed instead
    * - ``params.hex``
      - 32 bits
      - case parameters, in the order of the table below
@@ -42,5 +45,88 @@ Each case is a folder ``tests/cases/NAME/`` of plain hexadecimal files that ``$r
      - number of data packets in ``expected.hex``
    * - 10
      - number of configuration answers in ``answers.hex``
+   * - 11
+     - second ``st_time`` value, where the case changes it
+   * - 12
+     - time in ns after the core reset is released at which ``st_time`` changes
 
 The idle word is ``rxc`` = 0xFF and ``rxd`` = 0x0707070707070707. A test that needs timing the model cannot predict, such as a reset or a stall at a chosen cycle, sets it in the testbench from its plusargs and checks the outcome against the rules of the interface chapter rather than against ``expected.hex``.
+
+Reference model
+---------------
+
+``model/ulc_model.py`` models the block bit-exactly at the level of frames and core cycles. It builds and decodes the lane words (/S/ with preamble, data, /T/ and idles, CRC-32), the U-plane and configuration messages and the block-floating-point PRBs, and combines PRBs with the arithmetic of the interface chapter. The merge is an event loop in core cycles that follows the rules of the interface chapter and the design specification: tag insertion with its late and overflow checks, the loop of compare, decide and pop, partner sets and mismatches, lane masks, window expiry and cuts, the forgetting of old keys, and the reader's one PRB in 8 cycles. The model also serves configuration messages in turn and builds the output packets and answers as 128-bit beats. ``model/test_model.py`` checks the model against ``zlib.crc32``, round trips of every encoding, corner cases of the combine arithmetic and small ordering examples, and is run by ``make model-test``.
+
+``model/make_cases.py`` writes the cases below into ``tests/cases/`` from fixed seeds, and ``make cases`` regenerates them. The model places a commit 10 core cycles after the frame's /T/ word. No case depends on that estimate, because the generator runs each case under five timings and stops if the packets, answers or counters differ. The timings move the commit from 6 to 20 cycles, skew the lanes by up to 10 cycles, use each phase of the merge loop, delay answers by up to 40 cycles, serve configuration before or only after the output is idle, and shorten or lengthen the window by 100 cycles. The generator also stops when free PRB slots come within 24 of a cut or a queue holds more than 6 sections, so the cases hold for any ``SECTION_TAGS`` of 6 or more. Cases marked in the table also keep their output when ``m_axis_tready`` is low for 100 cycles in every 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated time
+     - Data packets
+     - Answers
+     - Stalls
+     - Contents
+   * - ``workload``
+     - 38.5 us
+     - 64
+     - 15
+     - no
+     - gains set through lane 0, then 31 us of 52-PRB sections at the full rate of all four lanes, at +100, -100, +37 and -61 ppm
+   * - ``order``
+     - 10.4 us
+     - 18
+     - 15
+     - yes
+     - frameIds 252 to 3 around ``st_time`` frameId 0, four sections in a message, rb and symInc from the lowest partner, partner subsets, PRACH filterIndex 3, an interleaved eAxC and a repeated section dropped as late
+   * - ``gains``
+     - 13.1 us
+     - 268
+     - 20
+     - no
+     - eAxCs that differ only above bit 3, gains of 0 and 0xFFF with extreme data, a missing entry, a shadowed entry, a lane mask of lanes 0 and 1, and the wrap of the sequence number
+   * - ``errors``
+     - 12.3 us
+     - 25
+     - 15
+     - yes
+     - bad FCS, /E/, frames of 1,536, 1,537 and 63 bytes, other EtherTypes and message types, every format drop, mismatches, configuration with a bad FCS or format, and one window expiry
+   * - ``config``
+     - 10.7 us
+     - 2
+     - 56
+     - yes
+     - every register written and read back, messages on all lanes, service in turn after the lane served last, and a second message dropped while the first is held
+   * - ``idle_recovery``
+     - 8.9 us
+     - 12
+     - 14
+     - yes
+     - ``st_time`` jumps 160 frames ahead between two groups of sections
+
+Each case ends with a read of every counter. Its ``masks.hex`` holds one line for each line of ``answers.hex``, and a bit at 0 marks an answer bit that the testbench prints but does not compare. Only the peak fill in ``EB_STATUS`` is masked, because it depends on the clock phases. The ``params.hex`` of ``idle_recovery`` adds index 11, the second ``st_time`` value, and index 12, the time in ns after the core reset at which it is applied.
+
+The cases rely on these readings of the interface chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subject
+     - Reading
+   * - Forgetting of keys
+     - a key is forgotten when the signed 8-bit difference of the ``st_time`` frameId and its frameId is above 4 or below -3
+   * - Waiting and partners
+     - progress keys are sampled in the same cycle as the queue heads, so a section inserted in that cycle is waited for
+   * - Mismatch
+     - the reference is the lowest partner present at the decision, so the cases send the reference lane first
+   * - Format drops
+     - a message-level drop counts once, and a drop of the message's frameId, dataDirection or payloadVersion counts once for each section
+   * - Progress
+     - a section dropped for its format or its eAxC does not raise the progress key
+   * - Answers
+     - EtherType 0xAEFE without a tag, the operation byte returned, the reserved byte 0, and no padding
+   * - MAC registers
+     - ``OUT_DST_MAC_HI`` bits 15:8 hold byte 0 of the address
+   * - Answer latency
+     - an answer leaves within 100 core cycles when the output is idle

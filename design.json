@@ -6,48 +6,112 @@
     "rtl/reset_sync.sv",
     "rtl/bit_sync.sv",
     "rtl/sram_256x128.sv",
-    "rtl/lane_rx.sv",
     "rtl/crc32_update.sv",
+    "rtl/lane_rx.sv",
     "rtl/elastic_buffer.sv",
+    "rtl/parser_aligner.sv",
     "rtl/parser.sv",
-    "rtl/reorder_buffer.sv",
+    "rtl/slot_map.sv",
     "rtl/tag_queue.sv",
+    "rtl/reorder_buffer.sv",
     "rtl/merge.sv",
     "rtl/reader.sv",
+    "rtl/booth_encoder.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/combine.sv",
     "rtl/egress.sv",
+    "rtl/counter_bank.sv",
     "rtl/control.sv",
     "rtl/guava_ulc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_clk0", "period_ns": 2.5597, "target_ns": 2.5597},
-    {"port": "rx_clk1", "period_ns": 2.5597, "target_ns": 2.5597},
-    {"port": "rx_clk2", "period_ns": 2.5597, "target_ns": 2.5597},
-    {"port": "rx_clk3", "period_ns": 2.5597, "target_ns": 2.5597}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 2.5597,
+      "target_ns": 2.5597
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx0_rst_n", "active": "low", "sync": false},
-    {"port": "rx1_rst_n", "active": "low", "sync": false},
-    {"port": "rx2_rst_n", "active": "low", "sync": false},
-    {"port": "rx3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "guava_ulc_tb",
-    "files": ["tb/guava_ulc_tb.sv"],
+    "files": [
+      "tb/guava_ulc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ulc_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

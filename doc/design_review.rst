@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by work
      - With 52-PRB sections at full rate, one lost partner on lane 3 lets lanes 0 to 2 fill their 256 slots before the window ends, and the loss feeds itself.
      - high
      - A lane whose head is younger than the candidate is not waited for, and the window is cut when a lane runs short of slots or tags.
-     - bench ``overload``
+     - bench ``skew``
    * - R9
      - ``core_rst_n`` pulses while ``m_axis_tready`` is low mid-packet. The packet has no ``tlast``, and the MAC appends the next packet to it.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work began, by work
      - A section commits while ``m_axis_tready`` is low for 4,400 cycles. A 12-bit commit time wraps and the section waits another 1,800 cycles.
      - medium
      - Each tag has an age that saturates once the window has run.
-     - bench ``stall``
+     - bench ``stalls``
    * - R11
      - A gain entry's clock gate is closed during reset, so the entry keeps its value through a core reset.
      - medium
@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work began, by work
      - A two-beat skid buffer absorbs ``m_axis_tready`` only if the combine and the merge stop too.
      - medium
      - ``m_axis_tready`` low fills the skid buffer, holds the egress, and stops the reader through its credits.
-     - bench ``stall``
+     - bench ``stalls``
    * - R18
      - The last emitted section has frameId 10, the uplink is idle for 1.5 s and resumes at frameId 160. The signed difference is negative, every new section is dropped as late, and the key never moves. One section with a frameId 100 ahead does the same.
      - high
@@ -116,14 +116,34 @@ The plan was reviewed against the requirements before design work began, by work
      - The asynchronously asserted lane reset reaches the core while it runs, and the tag queue and the occupancy map see it in different cycles, so a committed section can point at returned slots.
      - medium
      - The lane reset enters the core domain through two plain flops, so both edges are synchronous there.
-     - bench ``resets`` (reset edge swept over every cycle of a transfer)
+     - bench ``min_reset`` (reset edge swept over every cycle of a transfer)
    * - R22
      - With a 2 us window and 1,500-byte frames at full rate, the slot cut comes about 1.44 us after a section commits, and a healthy partner 1.6 us behind is dropped.
      - medium
      - When the pressed lane holds the candidate at its head the cut waits for 8 free slots, since reads then free slots faster than the lane writes them. Otherwise it stays at 64.
-     - bench ``overload`` (1.8 us skew)
+     - bench ``skew`` (1.8 us skew)
    * - R23
      - Back-to-back configuration messages on one lane arrive while the first is still held, and the outcome is not defined.
      - medium
      - A lane holds one message until its answer is sent, and a further message is dropped whole and counted. The sender waits for each answer.
      - bench ``config``
+   * - R24
+     - Both lanes send a section 4 frames behind ``st_time``. Lane 0's copy leaves alone when its window runs, ``st_time`` ticks, the last emitted key is forgotten, and lane 1's copy is emitted a second time.
+     - high
+     - Stored keys are forgotten only when more than 5 frames behind, one frame beyond the accepted range.
+     - message model (fault patch ``stale_at_range``)
+   * - R25
+     - Lane 0 sends (frame n, e0) and then (frame n-1, e0). The first leaves when its window runs and the second is dropped as late, although each symbol alone is in order.
+     - medium
+     - The interface rule covers the whole key: every section of a symbol comes before any section of a later symbol, PRACH sections included.
+     - message model (fault patch ``symbol_order``), interface chapter
+   * - R26
+     - eAxC A is carried by lanes 0 and 1 and eAxC B < A by lanes 2 and 3. Lane 2 lags, (s, A) leaves without waiting for it, and lane 2's (s, B) is then late.
+     - medium
+     - None in the design. A lane outside a mask is not waited for, and the interface chapter states that masks suit aligned traffic or nested lane sets. The loss is counted.
+     - message model (fault patches ``disjoint_masks`` and ``strict_mask_excuse``), listed as a limitation
+   * - R27
+     - A partner commits in the cycle in which the merge samples the heads, and its progress key is read one cycle later, so it is neither waited for nor a partner and its copy is dropped as late.
+     - high
+     - The progress keys are sampled in the same cycle as the heads.
+     - pipeline model (fault patch ``progress_at_decision``), bench ``race``

@@ -123,7 +123,7 @@ Each lane carries the 64-bit PCS interface of a 25GBASE-R receiver. A control by
 
 A frame starts with a word whose byte 0 is /S/ and whose bytes 1 to 7 are the preamble and SFD, which are not checked. The data bytes follow in the next words, from the destination MAC address to the FCS. The frame ends at the first /T/. A word inside a frame that holds any other control byte, a frame longer than 1,536 bytes from destination address to FCS, or a frame shorter than 64 bytes ends the frame as bad. A /S/ in byte 4 of a word is not supported and the frame is ignored until the next /S/ in byte 0. The FCS is the Ethernet CRC-32 over all bytes from the destination address to the end of the payload. A frame whose FCS is wrong or that is marked bad is dropped whole and counted in ``FCS_ERRORS``.
 
-Every lane must deliver the U-plane sections of a symbol in ascending (eAxC, startPrbu) order, as the DU's C-plane orders them, and symbols in time order. This is an interface rule of the block. A section that breaks it will be counted as late and dropped when a higher key of the same symbol has already been emitted.
+Every lane must deliver its U-plane sections in ascending key order: every section of a symbol before any section of a later symbol, and the sections of a symbol in ascending (eAxC, startPrbu) order, as the DU's C-plane orders them. This is an interface rule of the block, and it holds for PRACH sections too, since filterIndex is not part of the key. A section that breaks it is counted as late and dropped once any higher key has been emitted.
 
 U-plane frames
 --------------
@@ -247,7 +247,7 @@ Each combined section leaves as one O-RAN U-plane packet on the AXI4-Stream, wit
      - numPrbu combined PRBs of 28 bytes
      -
 
-The header fills exactly two beats, and PRB 0 starts in byte 0 of the third beat. The sequence number is an 8-bit count for each gain-table entry, which starts at 0 after reset and counts the packets sent for that entry. ``m_axis_tkeep`` is all ones on every beat but the last. The stream never drops ``m_axis_tvalid`` inside a packet, except during a core reset.
+The header fills exactly two beats, and PRB 0 starts in byte 0 of the third beat. The sequence number is an 8-bit count for each gain-table entry, which starts at 0 after reset and counts the packets sent for that entry. ``m_axis_tkeep`` is all ones on every beat but the last. A beat that has been offered is held until it is accepted. Combined PRBs are produced one every 8 core cycles and take under two beats each, so ``m_axis_tvalid`` is low for several cycles between the beats of one packet, and the MAC's stream input must accept such gaps (a store-and-forward FIFO of one packet, at most 7,172 bytes, serves). Configuration answers are 30 to 54 bytes long and are not padded, and the MAC pads them to the Ethernet minimum.
 
 Packets leave in ascending key order, where the key is (frameId, subframeId, slotId, symbolId, eAxC, startPrbu). Two frameIds are compared by their signed 8-bit difference. Configuration answers are placed between data packets and do not take part in the order.
 
@@ -265,16 +265,42 @@ Partners must agree on startPrbu, numPrbu, sectionId and filterIndex. The lowest
 Ordering and waiting
 --------------------
 
-A section is emitted when every lane that it must wait for has shown it, or a later key, or when its late window has run. A lane is waited for when it is enabled in ``LANE_ENABLE``, is not in reset, is set in the lane mask of the section's gain-table entry, and has not yet delivered a key at or above the section's key. The late window is ``LATE_WINDOW`` core cycles from the commit of the earliest partner (commit is the insertion of the section after its frame's FCS passed). The window is cut, and the cut counted in ``WINDOW_CUTS``, when any enabled lane not in reset has no free section tag, or fewer than 64 free PRB slots, or fewer than 8 when that lane holds the section at the head of its queue. Emission after a window that ran is counted in ``WINDOW_EXPIRIES``.
+A section is emitted when every lane that it must wait for has shown it, or a later key, or when its late window has run. A lane is waited for when it is enabled in ``LANE_ENABLE``, is not in reset, is set in the lane mask of the section's gain-table entry, and has not yet delivered a key at or above the section's key. The late window is ``LATE_WINDOW`` core cycles from the commit of the earliest partner (commit is the insertion of the section after its frame's FCS passed). The window is cut when any enabled lane not in reset has no free section tag, or has fewer free PRB slots than its threshold, which is 8 when the lane holds the section at the head of its queue and 64 otherwise. A section that is emitted while some lane is still waited for counts in ``WINDOW_EXPIRIES`` when a partner's window has run, and otherwise in ``WINDOW_CUTS``. A section emitted with no lane waited for counts in neither.
 
-A section whose key is at or below the last emitted key, whether it arrives at commit or is found at the head of its queue, is dropped and counted in ``LATE_DROPS``. The last emitted key, and each lane's record of the highest key delivered, are forgotten as soon as their frameId leaves the accepted range around ``st_time`` (4 frames behind to 3 ahead). This lets the block restart at once after a long idle or a wrong timestamp.
+A lane outside the mask of a section is not waited for, so it must keep pace with the lanes in the mask. A lane that lags and then delivers a key below one already emitted, of another eAxC, loses that section as late. Masks therefore suit eAxCs carried by a subset of lanes whose traffic is aligned with the rest, or lane sets that are nested.
 
-Each lane holds up to 8 committed sections (``SECTION_TAGS``) and 256 PRBs. A section that does not find its PRB slots free, or finds no free section tag at commit, is dropped and counted in ``OVERFLOW_DROPS``.
+A section whose key is at or below the last emitted key, whether it arrives at commit or is found at the head of its queue, is dropped and counted in ``LATE_DROPS``. The last emitted key, and each lane's record of the highest key delivered, are forgotten as soon as their frameId is more than 5 frames behind or more than 3 frames ahead of the frameId of ``st_time``. The margin of one frame beyond the accepted range covers a tick of ``st_time`` between a section's range check and its commit. This lets the block restart at once after a long idle or a wrong timestamp.
+
+Each lane holds up to 4 committed sections (``SECTION_TAGS``) and 256 PRBs. A section that does not find its PRB slots free, or finds no free section tag at commit, is dropped and counted in ``OVERFLOW_DROPS``.
 
 Capacity
 --------
 
-With ``SECTION_TAGS`` = 8, each lane carries without loss any traffic in which the committed but not yet emitted sections of a lane never exceed 8 and their PRBs never exceed 256. A message of up to four sections can always commit when the lane has four free tags. At the full lane rate with 52-PRB sections a lane commits one section every 0.49 us, so eight tags and 256 slots cover up to about 1.8 us of lane skew before the slot cut applies. Single-PRB sections at full rate commit every 31 core cycles, so eight tags cover about 230 core cycles of skew.
+A lane carries its traffic without loss while it holds fewer than 4 committed sections that have not been emitted (``SECTION_TAGS`` = 4) and no more than 192 PRBs, which is 256 less the 64 of the slot cut. A lane that reaches either limit cuts the window of the section at the head, which then leaves without the lanes that it waits for, and their sections are dropped as late when they commit.
+
+A lane keeps a section from its commit until the last lane that the section waits for has committed it too, which is the lane skew, and until the reader can take it. The reader holds one section in its descriptor buffer while it reads another, so the third of three sections that are ready together also waits 8 core cycles for each PRB of the first. A message of four sections fills the queue as it commits, and it cuts the window unless every lane that its sections wait for has committed them already. Traffic with lane skew must therefore carry no more than three sections in a message. A message of three sections must leave before the next message of its lane commits, so the skew must stay below the message interval less the reader's time for the first section. Messages of one section allow a skew of almost three intervals, and sections of more than 48 PRBs meet the slot cut first.
+
+The table gives the largest skew of one lane behind the other three that the reference model carries without a cut, with all lanes at the full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Interval
+     - Largest skew
+     - Limit
+   * - one section of 52 PRBs
+     - 484 ns
+     - 1.31 us
+     - slots
+   * - one section of 1 PRB
+     - 28 ns
+     - 77 ns
+     - tags
+   * - three sections of 17 PRBs
+     - 479 ns
+     - 351 ns
+     - tags
 
 Configuration messages
 ----------------------
@@ -433,7 +459,7 @@ Registers are 32 bits wide at byte addresses. Bits not listed read as 0 and are 
      - 0
      - good frames of another EtherType or message type on lane N
 
-A gain-table entry that is written while sections of its eAxC are queued or being combined gives either the old or the new gains to those sections, and the order is free. When two entries hold the same eAxC the lowest-numbered valid one is used.
+A gain-table entry that is written while sections of its eAxC are queued or being combined gives either the old or the new gains to those sections, and the order is free. The gains are taken once for each section, when its first PRB is combined, so every PRB of a section has the same gains. When two entries hold the same eAxC the lowest-numbered valid one is used.
 
 Resets
 ------

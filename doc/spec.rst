@@ -131,7 +131,9 @@ Each reorder buffer has two ``sram_256x128`` macros side by side, so that one ad
 
 A 256-bit occupancy map marks the slots that hold a PRB of a live section. The write pointer advances by one slot for each PRB. If the slot under the write pointer is occupied the PRB is discarded, and at the end of the section the reorder buffer returns the section's slots, rewinds the write pointer to the section's first slot, and reports the section as overflowed. Returning a range of slots clears the map bits from the first slot up to, but not including, the last one plus one, modulo 256, in one cycle. A read clears the bit of its slot.
 
-The tag queue holds ``SECTION_TAGS`` entries sorted by key, smallest at the head. Each entry has an age counter that starts at insertion, counts core cycles and saturates at ``LATE_WINDOW``. An entry is expired when its age has reached the window. A tag from the parser is inserted unless its key is at or below the last emitted key (late) or the queue is full (overflow). In both cases its slots are returned and the drop is counted. The reorder buffer also keeps the lane's progress key, the largest key that reached insertion, inserted or not. The progress key and the last emitted key are treated as absent as soon as their frameId leaves the accepted range (a signed 8-bit difference from the frameId of ``st_time`` outside -4 to +3), the same test that the parser applies to a new section.
+The tag queue holds ``SECTION_TAGS`` entries sorted by key, smallest at the head. Each entry has an age counter that starts at insertion, counts core cycles and saturates at ``LATE_WINDOW``. An entry is expired when its age has reached the window. A tag from the parser is inserted unless its key is at or below the last emitted key (late) or the queue is full (overflow). In both cases its slots are returned and the drop is counted. The reorder buffer also keeps the lane's progress key, the largest key that reached insertion, inserted or not. The progress key and the last emitted key are treated as absent as soon as their frameId is more than 5 frames behind or 3 frames ahead of the frameId of ``st_time``. This is one frame wider than the parser's accepted range, because ``st_time`` can tick between a section's range check and its commit, and a key forgotten then would let a partner of an emitted section out a second time.
+
+A lane reset drops only a frame that is still being received. The tags of a frame whose FCS has passed are inserted even if the lane reset comes during their hand-off. A section that overflowed its slots returns them, leaves the write pointer at its first slot, and does not raise the progress key. A tag that is handed over in the cycle of a pop sees the queue after the pop.
 
 The merge removes an entry by its identity, which is its first slot, since slots are owned by one section at a time. An entry that is removed as dropped has its slots returned at once. An entry that is removed for emission has its slots freed one by one as the reader reads them.
 
@@ -146,7 +148,7 @@ The merge decides in a loop of three core cycles.
 
 On emission the last emitted key moves to the candidate at the end of the decide cycle. A section that commits during the loop is checked against the last emitted key at its insertion, and again when it reaches the head, so a partner that commits while a decision is in flight is dropped as late and not emitted a second time.
 
-A lane is waited for when it is enabled, not in reset, set in the lane mask of the candidate's gain-table entry, not a partner, and its progress key is absent or below the candidate. The window is cut when any enabled lane not in reset has no free tag, or fewer than ``CUT_SLOTS`` (64) free slots, or fewer than ``CUT_SLOTS_HEAD`` (8) when that lane is a partner. A partner lane's slots start to free as soon as the section is emitted, and at one read in 8 cycles against at most one write in 9.4 cycles at the full lane rate, 8 free slots suffice. The 64-slot threshold covers one 53-PRB section being written into a lane that must wait for the emission of another lane's section.
+A lane is waited for when it is enabled, not in reset, set in the lane mask of the candidate's gain-table entry, not a partner, and its progress key is absent or below the candidate. The window is cut when any enabled lane not in reset has no free tag, or fewer free slots than its threshold, which is ``CUT_SLOTS_HEAD`` (8) when the lane is a partner and ``CUT_SLOTS`` (64) otherwise. A partner lane's slots start to free as soon as the section is emitted, and at one read in 8 cycles against at most one write in 9.4 cycles at the full lane rate, 8 free slots suffice. The 64-slot threshold covers one 53-PRB section being written into a lane that must wait for the emission of another lane's section.
 
 Reader
 ~~~~~~

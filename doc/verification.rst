@@ -55,9 +55,9 @@ The idle word is ``rxc`` = 0xFF and ``rxd`` = 0x0707070707070707. A test that ne
 Reference model
 ---------------
 
-``model/ulc_model.py`` models the block bit-exactly at the level of frames and core cycles. It builds and decodes the lane words (/S/ with preamble, data, /T/ and idles, CRC-32), the U-plane and configuration messages and the block-floating-point PRBs, and combines PRBs with the arithmetic of the interface chapter. The merge is an event loop in core cycles that follows the rules of the interface chapter and the design specification: tag insertion with its late and overflow checks, the loop of compare, decide and pop, partner sets and mismatches, lane masks, window expiry and cuts, the forgetting of old keys, and the reader's one PRB in 8 cycles. The model also serves configuration messages in turn and builds the output packets and answers as 128-bit beats. ``model/test_model.py`` checks the model against ``zlib.crc32``, round trips of every encoding, corner cases of the combine arithmetic and small ordering examples, and is run by ``make model-test``.
+``model/ulc_model.py`` models the block bit-exactly at the level of frames and core cycles. It builds and decodes the lane words (/S/ with preamble, data, /T/ and idles, CRC-32), the U-plane and configuration messages and the block-floating-point PRBs, and combines PRBs with the arithmetic of the interface chapter. The merge is an event loop in core cycles that follows the rules of the interface chapter and the design specification: tag insertion with its late and overflow checks, the loop of compare, decide and pop, partner sets and mismatches, lane masks, window expiry and cuts, the forgetting of old keys, and the reader's one PRB in 8 cycles. The model also serves configuration messages in turn and builds the output packets and answers as 128-bit beats. ``model/test_model.py`` checks the model against ``zlib.crc32``, round trips of every encoding, corner cases of the combine arithmetic, small ordering examples, the tag cut at a full queue and the capacity figures of the interface chapter, and is run by ``make model-test``.
 
-``model/make_cases.py`` writes the cases below into ``tests/cases/`` from fixed seeds, and ``make cases`` regenerates them. The model places a commit 10 core cycles after the frame's /T/ word. No case depends on that estimate, because the generator runs each case under five timings and stops if the packets, answers or counters differ. The timings move the commit from 6 to 20 cycles, skew the lanes by up to 10 cycles, use each phase of the merge loop, delay answers by up to 40 cycles, serve configuration before or only after the output is idle, and shorten or lengthen the window by 100 cycles. The generator also stops when free PRB slots come within 24 of a cut or a queue holds more than 6 sections, so the cases hold for any ``SECTION_TAGS`` of 6 or more. Cases marked in the table also keep their output when ``m_axis_tready`` is low for 100 cycles in every 200.
+``model/make_cases.py`` writes the cases below into ``tests/cases/`` from fixed seeds, and ``make cases`` regenerates them. The model places a commit 10 core cycles after the frame's /T/ word. No case depends on that estimate, because the generator runs each case under five timings and stops if the packets, answers or counters differ. The timings move the commit from 6 to 20 cycles, skew the lanes by up to 10 cycles, use each phase of the merge loop, delay answers by up to 40 cycles, serve configuration before or only after the output is idle, and shorten or lengthen the window by 100 cycles. The model takes ``SECTION_TAGS`` from ``rtl/ulc_pkg.sv``. The generator also stops when free PRB slots come within 24 of a cut, when a queue fills all of its ``SECTION_TAGS`` entries anywhere but in the tag cut of ``errors``, or when a section that waits for no lane is emitted while its window has run or is cut, because the interface chapter does not say whether that emission is counted. The cases are made for ``SECTION_TAGS`` = 4, and the generator stops at any other depth because the tag cut of ``errors`` then changes. Cases marked in the table also keep their output when ``m_axis_tready`` is low for 100 cycles in every 200.
 
 .. list-table::
    :header-rows: 1
@@ -76,22 +76,22 @@ Reference model
      - gains set through lane 0, then 31 us of 52-PRB sections at the full rate of all four lanes, at +100, -100, +37 and -61 ppm
    * - ``order``
      - 10.4 us
-     - 18
+     - 17
      - 15
      - yes
-     - frameIds 252 to 3 around ``st_time`` frameId 0, four sections in a message, rb and symInc from the lowest partner, partner subsets, PRACH filterIndex 3, an interleaved eAxC and a repeated section dropped as late
+     - frameIds 252 to 3 around ``st_time`` frameId 0, three sections in a message, rb and symInc from the lowest partner, partner subsets, PRACH filterIndex 3, an interleaved eAxC and a repeated section dropped as late
    * - ``gains``
-     - 13.1 us
-     - 268
+     - 13.2 us
+     - 269
      - 20
      - no
      - eAxCs that differ only above bit 3, gains of 0 and 0xFFF with extreme data, a missing entry, a shadowed entry, a lane mask of lanes 0 and 1, and the wrap of the sequence number
    * - ``errors``
-     - 12.3 us
-     - 25
+     - 14.8 us
+     - 28
      - 15
      - yes
-     - bad FCS, /E/, frames of 1,536, 1,537 and 63 bytes, other EtherTypes and message types, every format drop, mismatches, configuration with a bad FCS or format, and one window expiry
+     - bad FCS, /E/, frames of 1,536, 1,537 and 63 bytes, other EtherTypes and message types, every format drop, mismatches, configuration with a bad FCS or format, a message of five sections that fills the queue of lane 0 and cuts the window while lane 3 is behind, and one window expiry
    * - ``config``
      - 10.7 us
      - 2

@@ -7,7 +7,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ulc_model import (  # noqa: E402
-    ADDRESS, ETHERTYPE_ECPRI, GLOBAL_COUNTERS, HUB_MAC, LANE_COUNTERS, READ, RADIO_MAC, REGISTERS, WRITE,
+    ADDRESS, ETHERTYPE_ECPRI, GLOBAL_COUNTERS, HUB_MAC, LANE_COUNTERS, READ, RADIO_MAC, REGISTERS,
+    SECTION_TAGS, WRITE,
     Command, Message, Scenario, Section, Timing, add_fcs, ethernet_frame, gain_commands, mac_commands,
     st_time_value)
 
@@ -40,7 +41,8 @@ class Case:
         self.scenario = Scenario(st_time, starts, ppm)
         self.rng = random.Random(seed)
         self.extra_params = []
-        self.max_tags = 6
+        self.full_queues = [0] * 4
+        self.tag_cuts = 0
         self.tolerates_stalls = True
 
     def prbs(self, count):
@@ -128,7 +130,7 @@ def workload():
 
 def order():
     case = Case("order",
-                ["frame wrap 255 to 0 with the uplink behind st_time, several sections per message,",
+                ["frame wrap 255 to 0 with the uplink behind st_time, three sections in a message,",
                  "PRACH filterIndex 3, partner subsets, interleaved eAxC and a repeated section dropped late"],
                 st_time_value(0), (120, 131, 149, 163), (-40, 25, 80, -95), seed=2)
     at_ns = common_setup(case, [(0, 0x0000, (0x800, 0x700, 0x600, 0x500)),
@@ -136,8 +138,8 @@ def order():
                                 (2, 0x0002, (0x800, 0x800, 0x800, 0x800))])
     step = 600
     at_ns += 200
-    # four sections in one message, frameId 252 is 4 behind
-    case.all_lanes(at_ns, 0x0000, 252, 12, [(0x011, 0, 3), (0x012, 3, 5), (0x013, 8, 1), (0x014, 9, 10)],
+    # three sections in one message, frameId 252 is 4 behind
+    case.all_lanes(at_ns, 0x0000, 252, 12, [(0x011, 0, 3), (0x012, 3, 5), (0x014, 9, 10)],
                    slot=1, subframe=9)
     at_ns += step
     # rb and symInc differ, lane 0 is the reference
@@ -205,10 +207,10 @@ def gains():
     case.all_lanes(at_ns, 0x0020, 100, 2, [(0x003, 0, 8)], lanes=[0, 1])
     at_ns += 1200
     symbol = 3
-    for index in range(65):
+    for index in range(87):
         slot, symbol_in_slot = divmod(symbol + index, 14)
-        layout = [(0x100 + 4 * index + prb, prb, 1) for prb in range(4)]
-        case.all_lanes(at_ns + 85 * index, 0x0000, 100, symbol_in_slot, layout, slot=slot)
+        layout = [(0x100 + 3 * index + prb, prb, 1) for prb in range(3)]
+        case.all_lanes(at_ns + 64 * index, 0x0000, 100, symbol_in_slot, layout, slot=slot)
     at_ns = case.scenario.end_ns() + 1000
     case.read_back(at_ns)
     return case
@@ -217,7 +219,7 @@ def gains():
 def errors():
     case = Case("errors",
                 ["bad FCS, /E/, long and short frames, other EtherTypes and message types, each format drop,",
-                 "mismatches, configuration with a bad FCS or a bad format, and one window expiry"],
+                 "mismatches, configuration with a bad FCS or a bad format, one tag cut and one window expiry"],
                 st_time_value(50), (150, 163, 171, 190), (10, -20, 30, -40), seed=4)
     at_ns = common_setup(case, [(0, 0x0001, (0x800, 0x800, 0x800, 0x800)),
                                 (1, 0x0002, (0x700, 0x900, 0xA00, 0x600))]) + 200
@@ -229,10 +231,10 @@ def errors():
         message = case.message(eaxc, 50, symbol, sections, **(fields or {}))
         return case.uplane(lane, message, start, **options)
 
-    def close(symbol):
+    def close(symbol, lanes=range(4), start=None):
         # a later key on every lane, so that the sections of the round leave before the next
-        for lane in range(4):
-            good(lane, symbol, [(0x1F0 + symbol, 0, 1)], eaxc=0x0002)
+        for lane in lanes:
+            good(lane, symbol, [(0x1F0 + symbol, 0, 1)], start, eaxc=0x0002)
 
     # bad fcs
     for lane in range(4):
@@ -272,14 +274,10 @@ def errors():
     case.uplane(3, case.message(0x0001, 50, 5, sections), at_ns)
     close(5)
     at_ns += step
-    # a fifth section, a wrong dataDirection and a wrong payloadVersion
-    four = [(0x110 + prb, prb, 1) for prb in range(4)]
-    fifth = [(0x114, 4, 1)]
-    sections = [case.section(*fields) for fields in four + fifth]
-    case.uplane(0, case.message(0x0001, 50, 6, sections), at_ns)
-    for lane in (1, 2, 3):
-        good(lane, 6, four, at_ns, fields={"direction": 1} if lane == 1 else None)
-        good(lane, 6, fifth, fields={"version": 2} if lane == 2 else None)
+    # a wrong dataDirection and a wrong payloadVersion
+    for lane in range(4):
+        good(lane, 6, [(0x110, 0, 1), (0x111, 1, 1)], at_ns, fields={"direction": 1} if lane == 1 else None)
+        good(lane, 6, [(0x114, 4, 1)], fields={"version": 2} if lane == 2 else None)
     close(6)
     at_ns += step
     # payload size disagrees on lane 3, lane 0's frame ends before its payload
@@ -300,8 +298,8 @@ def errors():
         good(lane, 8, [(0x132, 10, 5 if lane == 0 else 6)])
         sections = [case.section(0x133, 20, 4)]
         case.uplane(lane, case.message(0x0001, 50, 8, sections, filter_index=1 if lane == 3 else 0))
-    close(8)
-    at_ns += step
+    close(8, start=at_ns + 600)
+    at_ns += step + 300
     # configuration that must change nothing
     scenario.config(1, [Command(WRITE, ADDRESS["LATE_WINDOW"], 100)], at_ns=at_ns, bad_fcs=True)
     scenario.config(2, [Command(WRITE, ADDRESS["LATE_WINDOW"], 200)], at_ns=at_ns, count=0)
@@ -311,6 +309,18 @@ def errors():
                     at_ns=at_ns)
     scenario.config(0, gain_commands(1, 0x0002, (0, 0, 0, 0)), at_ns=at_ns, bad_fcs=True)
     at_ns += step
+    # lane 0's message of five fills its queue while lane 3 is behind, so the window is cut and lane 3's
+    # first section is late. The fifth section is a format drop.
+    layout = [(0x150 + prb, prb, 1) for prb in range(5)]
+    good(1, 9, layout[:3], at_ns)
+    good(2, 9, layout[:3], at_ns)
+    good(0, 9, layout, at_ns + 200)
+    good(3, 9, layout[:3], at_ns + 1000)
+    close(9, lanes=[1, 2, 3], start=at_ns + 1000)
+    close(9, lanes=[0], start=at_ns + 1600)
+    case.full_queues = [1, 0, 0, 0]
+    case.tag_cuts = 1
+    at_ns += 2200
     # lane 3 loses its frame and stays silent, so the others leave on the window
     for lane in range(4):
         good(lane, 10, [(0x140, 0, 6)], at_ns, eaxc=0x0002, bad_fcs=lane == 3)
@@ -422,13 +432,21 @@ def check(case):
                 raise SystemExit(f"{case.name}: {part} depends on the timing ({timing})")
     if case.tolerates_stalls:
         stalled = case.scenario.model(STALLS)
-        if outcome(stalled) != reference or max(stalled.stats["max_tags"]) > case.max_tags:
+        if outcome(stalled) != reference:
             raise SystemExit(f"{case.name}: the outcome changes while m_axis_tready is low half the time")
+        models.append(stalled)
     base = models[0]
     if min(min(model.stats["min_free_slots"]) for model in models) < 64 + 24:
         raise SystemExit(f"{case.name}: free slots come within 24 of the cut")
-    if max(max(model.stats["max_tags"]) for model in models) > case.max_tags:
-        raise SystemExit(f"{case.name}: a tag queue holds more than {case.max_tags} sections")
+    # a full queue cuts every window, so a queue may fill only where the case means to cut
+    for model in models:
+        if model.stats["full_queues"] != case.full_queues:
+            raise SystemExit(f"{case.name}: queues of {SECTION_TAGS} sections {model.stats['full_queues']}, "
+                             f"expected {case.full_queues}")
+        tag_cuts = sum(any(cause == "tags" for _, cause in causes) for _, causes in model.stats["cuts"])
+        if tag_cuts != case.tag_cuts or len(model.stats["cuts"]) != case.tag_cuts:
+            raise SystemExit(f"{case.name}: {tag_cuts} tag cuts of {len(model.stats['cuts'])} cuts, "
+                             f"expected {case.tag_cuts}")
     for line_count in (len(words) for words in (writer.words for writer in case.scenario.lanes)):
         if line_count > 25000:
             raise SystemExit(f"{case.name}: lane file of {line_count} lines")

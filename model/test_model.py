@@ -9,7 +9,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ulc_model import (  # noqa: E402
-    ADDRESS, ID_VALUE, IDLE_WORD, READ, WRITE, BlockModel, Command, Key, LaneWriter, Message,
+    ADDRESS, CUT_SLOTS, ID_VALUE, IDLE_WORD, READ, SECTION_TAGS, WRITE, BlockModel, Command, Key, LaneWriter,
+    Message, package_value,
     RegisterFile, Scenario, Section, add_fcs, answer_bytes, beat_fields, beats_from_bytes, bytes_from_beats,
     combine_prb, crc32, data_packet_bytes, ethernet_frame, fcs_ok, gain_commands, key_compare, key_current,
     key_less, lane_receive, pack_prb, parse_frame, random_prb, recompress, round_shift, st_time_value,
@@ -227,8 +228,10 @@ def test_key_order_across_wrap():
 
 
 def test_key_forgetting_window():
-    assert key_current(0, 4) and not key_current(0, 5)
+    assert key_current(0, 5) and not key_current(0, 6)
     assert key_current(3, 0) and not key_current(4, 0)
+    assert key_current(251, 0) and not key_current(250, 0)
+    assert key_current(2, 255) and not key_current(3, 255)
     assert not key_current(0, 160)
 
 
@@ -509,3 +512,97 @@ def test_configuration_served_in_turn():
         model.egress_step(cycle)
     assert [answer["lane"] for answer in model.answers] == [2, 3, 0]
     assert model.counters()["CONFIG_DROPS_2"] == 1
+
+
+# tag queue depth
+
+def test_section_tags_follow_the_package():
+    assert package_value("SECTION_TAGS", None) == SECTION_TAGS == 4
+
+
+def test_tag_cut_at_four():
+    model = BlockModel([[IDLE_WORD]] * 4, [0] * 4, [0] * 4, st_time_value(0))
+    model.registers.write(ADDRESS["GAIN_KEY_0"], (1 << 31) | (0xF << 16) | 1)
+
+    def commit(cycle, start_prb):
+        model.occupied[0].add(start_prb)
+        model.pending_tags[0].append(Tag(0, Key(0, 0, 0, 0, 1, start_prb), 1, 0, 0, 0, 0, 0,
+                                         [(0, [1] * 24)], [start_prb]))
+        model.insert_one(cycle, 0)
+
+    for start_prb in range(3):
+        commit(start_prb, start_prb)
+    model.merge_compare(3)
+    model.merge_decide(4)
+    assert model.emissions == []
+    commit(5, 3)
+    model.merge_compare(6)
+    model.merge_decide(7)
+    assert [(event["lanes"], event["reason"]) for event in model.emissions] == [([0], "cut")]
+    assert model.stats["cuts"] == [(str(Key(0, 0, 0, 0, 1, 0)), ((0, "tags"),))]
+    # the pop lands one cycle after the decision, so a tag that commits in between still finds no room
+    commit(8, 4)
+    model.merge_pop(8)
+    counters = model.counters()
+    assert counters["WINDOW_CUTS"] == 1 and counters["OVERFLOW_DROPS_0"] == 1
+    assert len(model.queues[0]) == 3 and 4 not in model.occupied[0]
+
+
+def test_five_section_message_cuts_the_window():
+    rng = random.Random(18)
+    scenario = four_lane_scenario(entries=((0, 1), (1, 2)))
+
+    def send(lane, eaxc, count, at_ns):
+        sections = [Section(0x10 + prb, prb, [random_prb(rng)]) for prb in range(count)]
+        scenario.uplane(lane, Message(eaxc, 0, 0, 0, 0, sections), at_ns=at_ns)
+
+    send(1, 1, 3, 1500)
+    send(2, 1, 3, 1500)
+    send(0, 1, 5, 1700)
+    send(3, 1, 3, 2500)
+    for lane in (1, 2, 3):
+        send(lane, 2, 1, 2500)
+    send(0, 2, 1, 3100)
+    model = scenario.model()
+    assert emitted(model) == [(0, 0, 1, 0, (0, 1, 2)), (0, 0, 1, 1, (0, 1, 2, 3)), (0, 0, 1, 2, (0, 1, 2, 3)),
+                              (0, 0, 1, 3, (0,)), (0, 0, 2, 0, (0, 1, 2, 3))]
+    assert [event["reason"] for event in model.emissions] == ["cut"] + ["complete"] * 4
+    counters = model.counters()
+    assert counters["FORMAT_DROPS_0"] == 1 and counters["LATE_DROPS_3"] == 1
+    assert counters["WINDOW_CUTS"] == 1 and counters["WINDOW_EXPIRIES"] == 0
+    assert sum(counters[f"OVERFLOW_DROPS_{lane}"] for lane in range(4)) == 0
+    assert model.stats["full_queues"] == [1, 0, 0, 0]
+
+
+def full_rate(sections, prbs, lag_ns, messages=12):
+    # lanes 0 to 2 send back to back from 1 us, lane 3 starts lag_ns later
+    rng = random.Random(19)
+    scenario = Scenario(st_time_value(0), (100, 100, 100, 100))
+    scenario.config(0, gain_commands(0, 1, unity(4)), at_ns=150)
+    for lane in range(4):
+        for index in range(messages):
+            layout = [Section(4 * index + number, number * prbs, [random_prb(rng) for _ in range(prbs)])
+                      for number in range(sections)]
+            at_ns = 1000 + (lag_ns if lane == 3 else 0) if index == 0 else None
+            scenario.uplane(lane, Message(1, 0, 0, 0, index, layout), at_ns=at_ns)
+    model = scenario.model(strict=False)
+    counters = model.counters()
+    lost = sum(counters[f"{name}_{lane}"] for name in ("LATE_DROPS", "OVERFLOW_DROPS") for lane in range(4))
+    return model, lost
+
+
+@pytest.mark.parametrize("sections, prbs, carried_ns, cut_ns", [(1, 52, 1250, 1350), (1, 1, 70, 90),
+                                                                (3, 17, 330, 380)])
+def test_capacity_against_skew(sections, prbs, carried_ns, cut_ns):
+    model, lost = full_rate(sections, prbs, carried_ns)
+    assert max(model.stats["max_tags"]) < SECTION_TAGS and min(model.stats["min_free_slots"]) >= CUT_SLOTS
+    assert lost == 0 and model.counters()["WINDOW_CUTS"] == 0 and model.notes == []
+    model, lost = full_rate(sections, prbs, cut_ns)
+    assert max(model.stats["max_tags"]) == SECTION_TAGS or min(model.stats["min_free_slots"]) < CUT_SLOTS
+
+
+def test_four_section_messages_fill_the_queue():
+    model, lost = full_rate(4, 1, 0)
+    assert lost == 0 and all(count > 0 for count in model.stats["full_queues"])
+    model, lost = full_rate(4, 1, 40)
+    assert model.counters()["WINDOW_CUTS"] == 12 and model.counters()["LATE_DROPS_3"] == 12

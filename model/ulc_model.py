@@ -1,7 +1,9 @@
 import functools
 import heapq
 import math
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 CORE_PERIOD_NS = 0.941
 LANE_PERIOD_NS = 2.56
@@ -21,7 +23,20 @@ MESSAGE_CONFIG = 0x20
 COMP_HDR_BFP9 = 0x91
 PRB_BYTES = 28
 
-SECTION_TAGS = 8
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "ulc_pkg.sv"
+
+
+def package_value(name, default):
+    # the tag depth follows the package, so that a new sizing reaches the cases
+    if not PACKAGE.exists():
+        return default
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    if match is None:
+        raise ValueError(f"{PACKAGE}: no localparam {name}")
+    return int(match.group(1))
+
+
+SECTION_TAGS = package_value("SECTION_TAGS", 4)
 SLOTS = 256
 CUT_SLOTS = 64
 CUT_SLOTS_HEAD = 8
@@ -111,10 +126,11 @@ def st_time_value(frame, subframe=0, slot=0, symbol=0):
 
 
 def key_current(key_frame, st_frame):
-    # a key stays known while st_time is at most 4 frames past it and at most 3 frames
-    # behind it, so that a jump of st_time in either direction forgets it
+    # a key stays known while st_time is at most 5 frames past it and at most 3 frames
+    # behind it; one frame more than the accepted range, since st_time can move on
+    # between a section's range check and its commit
     difference = signed8(st_frame - key_frame)
-    return -3 <= difference <= 4
+    return -3 <= difference <= 5
 
 
 def frame_in_range(frame, st_frame):
@@ -727,7 +743,8 @@ class BlockModel:
         self.answers = []
         self.emissions = []
         self.notes = []
-        self.stats = {"min_free_slots": [SLOTS] * 4, "max_tags": [0] * 4, "late": [], "reasons": {}}
+        self.stats = {"min_free_slots": [SLOTS] * 4, "max_tags": [0] * 4, "full_queues": [0] * 4,
+                      "late": [], "reasons": {}, "cuts": []}
         self.events = []
         self.event_count = 0
         self.frames = [lane_receive(lane, words) for lane, words in enumerate(lane_words)]
@@ -871,6 +888,9 @@ class BlockModel:
         tag.inserted = cycle
         queue.append(tag)
         queue.sort(key=by_key)
+        self.stats["max_tags"][lane] = max(self.stats["max_tags"][lane], len(queue))
+        if len(queue) == SECTION_TAGS:
+            self.stats["full_queues"][lane] += 1
 
     # merge
 
@@ -914,14 +934,17 @@ class BlockModel:
                   and (progress[lane] is None or key_less(progress[lane], candidate.key))]
         window = registers["LATE_WINDOW"] + self.timing.expiry_slack
         expired = any(cycle - heads[lane].inserted >= window for lane in kept)
-        cut = False
+        causes = []
         for lane in range(4):
             if not self.lane_active(lane):
                 continue
             free_slots = SLOTS - len(self.occupied[lane])
             free_tags = SECTION_TAGS - len(self.queues[lane])
-            if free_tags == 0 or free_slots < CUT_SLOTS or (lane in partners and free_slots < CUT_SLOTS_HEAD):
-                cut = True
+            if free_tags == 0:
+                causes.append((lane, "tags"))
+            if free_slots < CUT_SLOTS or (lane in partners and free_slots < CUT_SLOTS_HEAD):
+                causes.append((lane, "slots"))
+        cut = bool(causes)
         if self.descriptor is not None or (waited and not (expired or cut)):
             return
         if not waited and (expired or cut):
@@ -932,6 +955,8 @@ class BlockModel:
         if waited:
             reason = "expiry" if expired else "cut"
             registers.count("WINDOW_EXPIRIES" if expired else "WINDOW_CUTS")
+            if not expired:
+                self.stats["cuts"].append((str(candidate.key), tuple(causes)))
         self.stats["reasons"][reason] = self.stats["reasons"].get(reason, 0) + 1
         self.last_emitted = candidate.key
         registers.count("SECTIONS_OUT")
@@ -1113,7 +1138,6 @@ class BlockModel:
                 if self.lane_active(lane):
                     free = SLOTS - len(self.occupied[lane])
                     self.stats["min_free_slots"][lane] = min(self.stats["min_free_slots"][lane], free)
-                self.stats["max_tags"][lane] = max(self.stats["max_tags"][lane], len(self.queues[lane]))
             cycle += 1
         self.end_cycle = cycle
         return self

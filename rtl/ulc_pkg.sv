@@ -2,7 +2,7 @@ package ulc_pkg;
 
   // sizes
   localparam int LANES = 4;
-  localparam int SECTION_TAGS = 8;
+  localparam int SECTION_TAGS = 4;
   localparam int SLOTS = 256;
   localparam int MSG_SECTIONS = 4;
   localparam int CFG_COMMANDS = 4;

@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+THREADS ?= 8
+BUILD := build
+
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint test bench model-test cases model ci early floorcheck signoff clean
+
+all: test
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME $(RTL_FILES) tb/cells/*.sv --top-module guava_ulc
+
+bench:
+	bash tb/run_bench.sh
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+test: model-test bench
+
+include flow/flow.mk
+include scripts/own_checks.mk
+-include model/murphi/model.mk
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,60 @@
+Project measurements
+====================
+
+Four targets of guava_ulc are not judged by the sign-off command, so the project measures them with scripts of its own: the Gray pointer buses of the elastic buffers, the clock trees, the share of SLVT cells and the state of the control outputs after reset. ``make own-checks`` runs all four, and each has its own make target. Every script prints a table and ends with a line that starts with ``PASS`` or ``FAIL``. A miss, a missing input, a file that cannot be read or an object that is not found gives a ``FAIL`` line and a nonzero exit status. The full logs are kept in ``build/own/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+     - Limit
+   * - ``gray-buses``
+     - ``scripts/gray_bus_report.tcl``
+     - routed database, SPEF at SS and FF
+     - delay at most 700 ps, spread at most 100 ps
+   * - ``clock-trees``
+     - ``scripts/clock_tree_report.tcl``
+     - database after clock tree synthesis, SPEF at SS and FF
+     - insertion delay at most 350 ps, skew at most 80 ps
+   * - ``slvt-share``
+     - ``scripts/slvt_share.tcl``
+     - database
+     - SLVT at most 25% of the standard cells
+   * - ``xprop``
+     - ``scripts/xprop_sim.sh``
+     - RTL files of ``design.json``, ``tb/xprop_tb.sv``
+     - no unknown control output after reset
+
+The database defaults to ``build/flow/final.odb`` and the parasitics to the SPEF files that sign-off extracts (``build/signoff/guava_ulc/parasitics/SS.spef`` and ``FF.spef``). Make variables ``OWN_ODB`` and ``OWN_PARASITICS`` select others, for example ``make gray-buses OWN_ODB=build/flow/place.odb OWN_PARASITICS=--estimate`` on the placed design. With ``--estimate`` the parasitics are estimated from placement, and the report says that every figure is an estimate. The timing scripts load the libraries and corners of ``flow/setup.tcl`` and run OpenROAD with two threads.
+
+Gray pointer buses
+------------------
+
+Each lane has two 4-bit Gray pointer buses: the write pointer from ``rx_clkN`` into ``core_clk`` and the read pointer from ``core_clk`` into ``rx_clkN``. Every bit is found by its first synchronizer stage, ``g_lane[N].u_eb.u_wr_gray_sync[B].stage1`` or ``g_lane[N].u_eb.u_rd_gray_sync[B].stage1``, and its launching register is the start of the timed path into that stage's D pin. The delay of a bit is the data arrival at the D pin on the path that the functional constraints bound with ``set_max_delay -ignore_clock_latency``, so it counts from the launching clock pin through the register's output and ignores clock latency. The 5% late derate of the constraints is included. Clocks are propagated once a tree is built and ideal before. The spread of a bus is its largest bit delay less its smallest. Both are judged on every bus in both directions, for every lane, at SS and at FF.
+
+The script fails when fewer than 32 bits are found, when a bit has no bound in the constraints, when a path is launched or captured by a clock other than the expected one, and when a limit is missed. It also fails when a SPEF is missing, cannot be read or names a net or pin that the database does not hold, and when a net on a measured path has no parasitics at either corner.
+
+Clock trees
+-----------
+
+The insertion delay of a clock is the mean arrival of its active edge at the clock pins of its registers, at SS in mode ``func`` with propagated clocks. Each arrival lies midway between the early and the late arrival, as in the mean that the port budgets of the constraints use, and it is taken from the same helper. Clock gates are not counted as registers. The skew of a domain is its latest register arrival less its earliest. The clock pins of the macros are reported in separate columns and are not counted in either figure. The insertion delay of 350 ps is judged as an upper bound.
+
+Before it measures, the script checks that a tree is built. It fails if any clock root net drives register clock pins directly, which is the case on every database before clock tree synthesis. The SPEF files are checked as for the Gray buses, and a clock net without parasitics is a failure.
+
+Slew on the clock tree is judged only where the constraints of the mode limit it with ``set_max_transition -clock_path``. Every pin from the root to the register and macro clock pins is then read, through buffers, inverters, clock gates and multiplexers, and the larger of its rise and fall slew at SS and at FF is compared with the limit. The make target runs the script once in mode ``func`` and once in mode ``shift``. Neither constraint file sets such a limit at present, and the report says so.
+
+SLVT share
+----------
+
+Instances are counted by the threshold flavour at the end of their cell name (``_SL``, ``_L``, ``_R`` or ``_SRAM``). Fill, decap and tap cells (LEF class ``CORE SPACER`` or ``CORE WELLTAP``) carry no logic and are left out, and so are the macros. The script fails if more than 25% of the remaining instances are SLVT or if a cell name gives no flavour.
+
+Control outputs after reset
+---------------------------
+
+``tb/xprop_tb.sv`` runs the whole design in Icarus with four-state values, built with ``-g2012`` from the files of ``design.json`` and the cell models in ``tb/cells``. The clocks run at their periods (941 ps and 2559.7 ps), the lanes at distinct phases. Every reset is asserted at 1 ns for 60 ns and released together. The lanes carry idle characters, ``st_time`` is constant, scan and test mode are off, and ``m_axis_tready`` takes a random value in each core cycle.
+
+For 2 us after the release, ``m_axis_tlast``, ``m_axis_tkeep`` and ``scan_out`` must never be unknown or high impedance, and ``m_axis_tvalid`` must stay at 0, since no frame arrives. The outputs are sampled at each change and at each falling edge of ``core_clk``. The script fails when Icarus cannot build the design (its errors are printed) and when any sample breaks the rule. ``--replace rtl/FILE=COPY`` runs the simulation with a copy in place of one design file.
+
+Note that Icarus takes a branch of an ``if`` or ``case`` whose condition is unknown, so an unknown state can drive known outputs. A register left without reset therefore shows here only when it changes the outputs, for example as a ``m_axis_tvalid`` that is raised while the lanes are idle. The simulation is not a proof that every register is reset.

@@ -1,0 +1,70 @@
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*_pkg.sv rtl/*.sv | awk '!seen[$$0]++')
+FLOW_TIME = /usr/bin/time -f "%e s, %M kB"
+
+export FLOW_DIR FLOW_THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+
+OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+FLOW_COMMON = flow/setup.tcl flow/checks.tcl
+FLOW_TIMING = constraints/func.sdc flow/design_setup.tcl
+FLOW_REPORT = flow/timing_report.tcl
+
+.PHONY: synth scan floorplan pdn global_place resize detail_place place cts global_route floorcheck floorcheck_bad flowcheck_bad
+
+synth: $(FLOW_DIR)/synth.v
+scan: $(FLOW_DIR)/scan.odb
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+global_place: $(FLOW_DIR)/global_place.odb
+resize: $(FLOW_DIR)/resize.odb
+detail_place place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+global_route: $(FLOW_DIR)/global_route.odb
+
+# each stage depends on a digest of its inputs, rewritten only when their content changes,
+# so a fresh checkout with new file dates does not rebuild what is already there
+define flow_digest
+$(FLOW_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_digest,synth,$(FLOW_RTL) flow/synth.tcl))
+$(eval $(call flow_digest,scan,$(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call flow_digest,floorplan,$(FLOW_DIR)/scan.odb flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call flow_digest,pdn,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call flow_digest,global_place,$(FLOW_DIR)/pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
+$(eval $(call flow_digest,resize,$(FLOW_DIR)/global_place.odb flow/resize.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
+$(eval $(call flow_digest,detail_place,$(FLOW_DIR)/resize.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,cts,$(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,global_route,$(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+
+$(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt &: $(FLOW_DIR)/synth.md5
+	RTL_FILES="$(FLOW_RTL)" SYNTH_CLOCK_PS=941 $(FLOW_TIME) -o $(FLOW_DIR)/synth.time \
+	  yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.md5
+	$(FLOW_TIME) -o $(FLOW_DIR)/$*.time $(OPENROAD) -log $(FLOW_DIR)/$*.log flow/$*.tcl
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/detail_place.md5
+	$(FLOW_TIME) -o $(FLOW_DIR)/detail_place.time $(OPENROAD) -log $(FLOW_DIR)/detail_place.log flow/detail_place.tcl
+
+# floorplan and scan targets held on the placed design
+floorcheck: $(FLOW_DIR)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# the same check must fail on a copy with one macro turned the wrong way
+floorcheck_bad: $(FLOW_DIR)/place.odb
+	BAD_DIR=$(FLOW_DIR)/flipped $(OPENROAD) tests/cases/flip_macro.tcl
+	if FLOW_DIR=$(FLOW_DIR)/flipped $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a flipped macro"; exit 1; fi
+
+# the flow's own entry checks must each stop on a planted fault
+flowcheck_bad: $(FLOW_DIR)/pdn.odb
+	$(OPENROAD) tests/cases/flow_checks_bad.tcl
+
+FORCE:

@@ -82,6 +82,7 @@
   "bench": {
     "top": "guava_ulc_tb",
     "files": [
+      "tb/ulc_tb_pkg.sv",
       "tb/guava_ulc_tb.sv"
     ],
     "inc": [],
@@ -91,7 +92,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=order",
+      "+test=gains",
+      "+test=errors",
+      "+test=config",
+      "+test=idle_recovery",
+      "+test=race",
+      "+test=lane_reset +seed=3",
+      "+test=core_reset +seed=5",
+      "+test=min_reset +seed=7",
+      "+test=stalls +seed=11",
+      "+test=skew +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,7 +24,7 @@ Four targets of guava_ulc are not judged by the sign-off command, so the project
      - SLVT at most 25% of the standard cells
    * - ``xprop``
      - ``scripts/xprop_sim.sh``
-     - RTL files of ``design.json``, ``tb/xprop_tb.sv``
+     - RTL files of ``design.json``, ``tb/xprop_tb.sv``, ``tb/cells``
      - no unknown control output after reset
 
 The database defaults to ``build/flow/final.odb`` and the parasitics to the SPEF files that sign-off extracts (``build/signoff/guava_ulc/parasitics/SS.spef`` and ``FF.spef``). Make variables ``OWN_ODB`` and ``OWN_PARASITICS`` select others, for example ``make gray-buses OWN_ODB=build/flow/place.odb OWN_PARASITICS=--estimate`` on the placed design. With ``--estimate`` the parasitics are estimated from placement, and the report says that every figure is an estimate. The timing scripts load the libraries and corners of ``flow/setup.tcl`` and run OpenROAD with two threads.
@@ -53,8 +53,49 @@ Instances are counted by the threshold flavour at the end of their cell name (``
 Control outputs after reset
 ---------------------------
 
-``tb/xprop_tb.sv`` runs the whole design in Icarus with four-state values, built with ``-g2012`` from the files of ``design.json`` and the cell models in ``tb/cells``. The clocks run at their periods (941 ps and 2559.7 ps), the lanes at distinct phases. Every reset is asserted at 1 ns for 60 ns and released together. The lanes carry idle characters, ``st_time`` is constant, scan and test mode are off, and ``m_axis_tready`` takes a random value in each core cycle.
+Icarus cannot build the RTL, so the script elaborates it with Yosys and simulates the netlist of Yosys generic gates in Icarus (``-g2012``). This is a simulation of the elaborated design, not of the RTL. The files of ``design.json`` are read with ``read_slang``, then ``proc``, ``flatten``, ``opt`` and ``synth -nofsm -noabc`` lower the design to gates. The macros and clock gates stay black boxes and are simulated with the models in ``tb/cells``, the gates with ``simcells.v`` and ``simlib.v`` of Yosys. Flip-flops with an enable or a synchronous reset are unmapped into a plain flip-flop and a multiplexer, because their Yosys models keep the state on an unknown enable. The Yosys step fails if such a flip-flop or a latch remains. Initial values are removed. ABC is not run, since it may restructure logic in a way that changes how an unknown propagates. The netlist is written to ``build/own/xprop/guava_ulc.v``. Elaboration takes about 40 s, and building and running the simulation about 30 s.
 
-For 2 us after the release, ``m_axis_tlast``, ``m_axis_tkeep`` and ``scan_out`` must never be unknown or high impedance, and ``m_axis_tvalid`` must stay at 0, since no frame arrives. The outputs are sampled at each change and at each falling edge of ``core_clk``. The script fails when Icarus cannot build the design (its errors are printed) and when any sample breaks the rule. ``--replace rtl/FILE=COPY`` runs the simulation with a copy in place of one design file.
+The clocks run at their periods (941 ps and 2559.7 ps), the lanes at distinct phases. Every reset is asserted at 1 ns for 60 ns with all clocks running and is released for all domains at once. The lanes carry idle characters, ``st_time`` is constant, and scan and test mode are off. ``m_axis_tready`` is held at 0 during reset, so that the output handshake cannot clear a register that lacks its reset, and takes a random value in each core cycle after the release. The rules below hold for 2 us from the release.
 
-Note that Icarus takes a branch of an ``if`` or ``case`` whose condition is unknown, so an unknown state can drive known outputs. A register left without reset therefore shows here only when it changes the outputs, for example as a ``m_axis_tvalid`` that is raised while the lanes are idle. The simulation is not a proof that every register is reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+     - Sampled
+   * - ``m_axis_tvalid``
+     - 0, since no frame arrives
+     - at each change and each falling edge of ``core_clk``
+   * - ``m_axis_tlast``, ``m_axis_tkeep``, ``scan_out``
+     - never unknown or high impedance
+     - at each change and each falling edge of ``core_clk``
+   * - ``ENA`` of every ``ICGx1_ASAP7_75t_L``
+     - known
+     - at each rising edge of its ``CLK``
+   * - ``ce_in`` of every ``fakeram_256x128``
+     - known
+     - at each rising edge of its ``clk``
+   * - ``we_in`` and ``addr_in`` of every ``fakeram_256x128``
+     - known while ``ce_in`` is 1
+     - at each rising edge of its ``clk``
+   * - ``rd_out`` of every ``fakeram_256x128``
+     - unknown in every bit
+     - at 0.1 ns, before the first clock edge
+
+The pins of the cell models are checked because the models hide an unknown there. An unknown clock enable gives unknown clock pulses that Icarus counts as edges, so the registers behind the gate load as usual. The macro model treats an unknown ``ce_in`` or ``we_in`` as 0 and drops a write to an unknown address. Its output and its words start unknown, which the check of ``rd_out`` guards. The script generates the pin checks from the netlist (``build/own/xprop/cell_inputs.sv``) and fails when it finds no clock gate or no macro, when Yosys or Icarus cannot build the design (their errors are printed) and when any sample breaks a rule. ``--replace rtl/FILE=COPY`` runs the simulation with a copy in place of one design file.
+
+A multiplexer of the netlist gives an unknown output for an unknown select wherever its inputs differ, which is more pessimistic than an ``if`` in the RTL. A register without reset still shows only when its unknown reaches a checked output or pin, and one that the idle inputs bring to a known value during reset is not found at all. Unknown data on ``m_axis_tdata`` is not judged. The simulation is therefore not a proof that every register is reset.
+
+Each of the following faults, planted in a copy of one RTL file, makes the script fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - reset of ``m_axis_tvalid`` and ``skid_valid`` removed in ``egress.sv``
+     - ``m_axis_tvalid`` unknown from the release, 8 samples, and clock gate enables unknown, 22 samples
+   * - reset term removed from the output register enable in ``egress.sv``
+     - ``m_axis_tkeep`` and ``m_axis_tlast`` unknown, 4248 samples
+   * - reset of ``buffer_count`` removed in ``reorder_buffer.sv``
+     - outputs stay known, but enables of the reorder buffer clock gates and ``ce_in`` of every macro are unknown, 33916 samples

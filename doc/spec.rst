@@ -201,3 +201,31 @@ Sizing
 ------
 
 ``SECTION_TAGS`` sets the size of the tag queues, which are the largest part of the design that can move. It is set within 4 to 16 after the first synthesis so that the placed instance count comes nearest to 50,000. The capacity that each value carries is given in the interface chapter.
+
+Floorplan
+---------
+
+The die is a rectangle whose height is 1.4 times its width, with a core 1.08 um inside each edge. Its size follows from the netlist that enters placement, scan flops included and repair buffers not yet added: the standard cells take 17,216 um2 and the eight macros 11,236 um2, so 52% utilization needs a core of 54,715 um2. The floorplan script steps the die in units of 25 placement sites by 7 rows, which keeps the ratio exactly, and takes the step nearest 52%: a die of 199.8 by 279.72 um at 51.9%. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip, full height
+     - four lane groups in SerDes order, lane 0 at the south, each with its ``lane_rx``, reset synchronizers and, at the group's east side, its elastic buffer in a fence of its own
+   * - Macro pairs
+     - lane 0 south-west, lane 1 south-east, lane 2 north-east, lane 3 north-west, the two macros of each pair facing each other across a vertical channel, the south row turned S and FS and the north row FN and N
+   * - Corridor between the rows
+     - parsers, tag queues at the channel mouths, ``merge`` in the middle and ``combine`` in the east half
+   * - East strip south of the keep-out
+     - ``egress`` and ``control``, with the AXI4-Stream pins centered on the corridor
+   * - North-east corner
+     - a 30 by 30 um keep-out for the hub PLL, a placement and routing blockage on every layer, with no rows, rails or straps
+
+Each strip and channel is sized from the area of the logic that it holds at a density of 0.6, and the elastic buffer fences at 0.4 so that repair buffers fit beside their members. The west pins of each lane take a quarter of the west edge, with ``rx_clkN`` at the middle of its group. The south edge carries ``st_time``, the resets and the scan ports, and ``core_clk`` enters at the north edge just west of the keep-out.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 straps at a 5.4 um pitch crossed by M6 straps at 5.4 um, M7 straps at 10.8 um, and M8 and M9 straps 1.6 um wide at a 21.6 um pitch over the whole core. Every layer is cut around the keep-out. Over each macro, M5 straps at a 2.7 um pitch reach the macro's M4 supply bars. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the generator's default arrays break the via spacing rules there. Signals use M1 to M7, and M8 and M9 carry only the grid.

@@ -7,47 +7,73 @@ read_constraints constraints/func.sdc
 source flow/design_setup.tcl
 set block [ord::get_db_block]
 
-# The tree builder puts macros on a tree of their own, clocked well before the registers that feed them,
-# so their clock pins leave the net while it is built and join the leaf of the nearest register on the same net.
-set macro_leaf {}
+# The tree builder puts macros on a tree of their own, so their clock pins leave the net while it is built.
+set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    [$inst findITerm clk] disconnect
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  foreach sink [get_pins -of_objects [get_nets [$net getName]]] {
-    if {![get_property $sink is_register_clock]} {
-      continue
-    }
-    set register [sta::sta_to_db_inst [$sink instance]]
-    if {[[$register getMaster] isBlock]} {
-      continue
-    }
-    set location [$register getLocation]
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $register]
-    }
-  }
-  if {$nearest eq ""} {
-    error "cts: no register shares the clock net [$net getName] of [plain_name $inst]"
-  }
-  dict set macro_leaf $inst [lindex $nearest 1]
-  $pin disconnect
 }
 
-# tree from the clock ports, gated and free branches balanced together
+# tree from the clock ports, gated and free branches balanced together by the builder's own delay buffers
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable
 repair_clock_nets
 
-dict for {inst register} $macro_leaf {
-  [$inst findITerm clk] connect [[$register findITerm CLK] getNet]
+# the free clock net above the gate of a register, or its own leaf where it has no gate
+proc gate_source {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [[$register findITerm CLK] getNet]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {![string match BUF* $master]} {
+      return [[$register findITerm CLK] getNet]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A macro hangs on the register tree at the gate of the registers that drive its write data, through a
+# buffer of its own beside its clock pin, so that it is clocked ahead of them: its inputs need 50 ps of
+# hold, while its read data takes over 190 ps to change.
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach inst $macros {
+  set pin [sta::find_pin "[plain_name $inst]/wd_in\[0\]"]
+  set feeds {}
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    set feed [sta::sta_to_db_inst [$start instance]]
+    if {![[$feed getMaster] isBlock] && [$feed findITerm CLK] ne "NULL"} {
+      lappend feeds $feed
+    }
+  }
+  if {![llength $feeds]} {
+    error "cts: no register drives the write data of [plain_name $inst]"
+  }
+  set source [gate_source [lindex $feeds 0]]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  puts "[plain_name $inst] clocked from [$source getName] through [$buffer getName]"
+  incr index
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -60,6 +86,8 @@ estimate_parasitics -placement
 
 # timing repair at both corners
 repair_timing -setup -repair_tns 100
+# the hold buffers of the platform's delay cells are freed, since each takes the place of several plain buffers
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
 
 # legalization

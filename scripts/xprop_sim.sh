@@ -40,9 +40,9 @@ while [ $# -gt 0 ]; do
 done
 
 # elaborate and lower to generic gates
-# Icarus cannot build the RTL, so the netlist of Yosys internal cells is simulated instead
-# ABC is left out and enables and synchronous resets become multiplexers, since both would change how an unknown propagates
-# initial values are removed, because no register of the chip has one
+# Icarus cannot build the RTL, so a netlist of Yosys internal cells is simulated instead
+# ABC is left out and enables become multiplexers, since the optimizer and the enable flop models would change how an unknown propagates
+# initial values are dropped, because the chip has none
 cat > "$build/elaborate.ys" <<EOF
 read_verilog -sv -lib tb/cells/fakeram_256x128.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 read_slang -j 2 --top guava_ulc --compat=vcs --ignore-assertions ${files[*]}
@@ -54,6 +54,7 @@ opt
 synth -top guava_ulc -nofsm -noabc -run coarse:check
 dffunmap
 opt_clean -purge
+select -assert-none t:\$_*DFFE_* t:\$_SDFF* t:\$_DLATCH*
 delete t:\$scopeinfo
 tee -o $build/elaborate_stat.txt stat
 write_verilog -noattr -noexpr $build/guava_ulc.v
@@ -113,7 +114,7 @@ status=$?
 grep '^XPROP' "$build/run.log"
 echo "note: simulated in $((SECONDS - start)) s"
 if [ $status -ne 0 ] || ! grep -q '^XPROP PASS' "$build/run.log" || grep -q '^XPROP FAIL' "$build/run.log"; then
-  echo "FAIL four-state simulation, exit status $status, $build/run.log"
+  echo "FAIL four-state simulation, vvp exit status $status, $build/run.log"
   exit 1
 fi
 echo "PASS four-state simulation"

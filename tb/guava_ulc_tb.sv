@@ -1393,6 +1393,7 @@ module guava_ulc_tb;
   int entry_of [9] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
   int stream_frame = 0;
   int stream_prb = 0;
+  bit first_entry = 0;
 
   function automatic logic [15:0] fresh_eaxc(logic [15:0] taken [$]);
     logic [15:0] value;
@@ -1441,6 +1442,15 @@ module guava_ulc_tb;
       pick = random_range(0, entries.size() - 1);
       entry_of[index] = entries[pick];
       entries.delete(pick);
+    end
+    if (first_entry) begin
+      pick = -1;
+      foreach (entry_of[index])
+        if (entry_of[index] == 0)
+          pick = index;
+      if (pick >= 0)
+        entry_of[pick] = entry_of[0];
+      entry_of[0] = 0;
     end
     if (entry_of[4] < entry_of[0]) begin
       pick = entry_of[4];
@@ -1755,6 +1765,7 @@ module guava_ulc_tb;
     int variant [$];
     int leads [$];
     int trial;
+    first_entry = 1;
     own_start(60.0);
     st_time = {8'd0, 16'h0};
     own_configure(1);
@@ -1763,7 +1774,7 @@ module guava_ulc_tb;
     // the partner's commit sweeps across the decision, one core cycle for each window step
     for (int step = 0; step < 20; step++) begin
       for (int kind = 0; kind < 2; kind++) begin
-        lead = trial % 4;
+        lead = step % 4;
         partner = (lead + 1) % 4;
         window = 24 + step;
         write_register((lead + 2) % 4, REG_LATE_WINDOW, window);
@@ -1950,6 +1961,7 @@ module guava_ulc_tb;
     real hold;
     realtime asserted;
     section_key_t recovered [4];
+    first_entry = 1;
     own_start(60.0);
     stream_frame = random_range(0, 255);
     stream_eaxc = eaxc_all;
@@ -2276,6 +2288,27 @@ module guava_ulc_tb;
     error_probe(stream_frame_of(12) + 1, 0);
   endtask
 
+  // a frame cut by a reset never counts as good
+  task automatic check_frame_counters(int access_lane);
+    int unsigned addresses[$];
+    int unsigned values[$];
+    for (int lane = 0; lane < 4; lane++)
+      addresses.push_back(lane_register(lane, LANE_FRAMES));
+    read_registers(access_lane, addresses, values);
+    count_records();
+    for (int lane = 0; lane < 4; lane++)
+      check_range($sformatf("FRAMES_%0d", lane), values[lane], lane_frames_good[lane],
+                  lane_frames_good[lane] + lane_frames_good_uncertain[lane]);
+    addresses.delete();
+    for (int lane = 0; lane < 4; lane++)
+      addresses.push_back(lane_register(lane, LANE_FCS_ERRORS));
+    read_registers(access_lane, addresses, values);
+    count_records();
+    for (int lane = 0; lane < 4; lane++)
+      check_range($sformatf("FCS_ERRORS_%0d", lane), values[lane], lane_frames_bad[lane],
+                  lane_frames_bad[lane] + lane_frames_bad_uncertain[lane] + lane_frames_lost[lane]);
+  endtask
+
   // resets of 50 ns, alone and together, swept over the cycles around a terminate word's crossing
   task automatic test_min_reset();
     int trial;
@@ -2382,6 +2415,7 @@ module guava_ulc_tb;
         wait_emitted(next, 20000);
         wait_quiet(40, 20000);
         expect_partners(next, 4'hF);
+        check_frame_counters(helper);
         trial++;
       end
     end
@@ -2402,6 +2436,7 @@ module guava_ulc_tb;
     pcs_words_t stream;
     pcs_words_t words;
     realtime start;
+    first_entry = 1;
     own_start(60.0);
     frame = random_range(0, 255);
     st_time = {8'(frame + 1), 16'h0};

@@ -65,11 +65,12 @@ module xprop_tb;
     end
   end
 
-  // tready toggles from a fixed seed
+  // tready toggles from a fixed seed once the reset is released
+  // it is held at 0 before, so that the output handshake cannot clear a register that lacks its reset
   int seed = 7;
 
   always @(posedge core_clk) begin
-    m_axis_tready <= $random(seed);
+    m_axis_tready <= checking ? $random(seed) : 1'b0;
   end
 
   // control outputs must be known after the reset
@@ -82,7 +83,7 @@ module xprop_tb;
   endtask
 
   // cell model inputs, checked from the generated module xprop_cell_inputs
-  // the models read an unknown enable as 0 and keep their state, so an unknown enable is caught at the pin
+  // the models hide an unknown enable, so it is caught at the pin
   int cell_errors = 0;
   int cells_watched = 0;
 
@@ -129,7 +130,7 @@ module xprop_tb;
     else if (errors == 0 && cell_errors == 0)
       $display("XPROP PASS no control output unknown, no beat sent and no cell input unknown in %0.0f ns after the reset, %0d cells watched", IDLE_LENGTH, cells_watched);
     else
-      $display("XPROP FAIL %0d samples of control outputs unknown or of m_axis_tvalid high, %0d of cell inputs unknown, after the reset", errors, cell_errors);
+      $display("XPROP FAIL %0d samples of control outputs unknown or of m_axis_tvalid high, %0d samples of cell model pins failing, after the reset", errors, cell_errors);
     $finish;
   end
 

@@ -2,15 +2,45 @@
 
 guava-ulc is the O-RAN fronthaul uplink combiner of a DAS hub. It takes four 25GBASE-R lanes from the remote units, each on its own recovered 390.625 MHz clock, checks and unpacks the block-floating-point PRBs of their U-plane sections, waits for the same section on the partner lanes, and sends the gain-weighted sum, recompressed, as O-RAN packets on a 128-bit AXI4-Stream at 1.0625 GHz. It is one flat ASAP7 block, `guava_ulc`, with eight `fakeram_256x128` macros.
 
-STATUS_PICTURE
+![placed design](doc/figures/place.png)
+
+Placed design of run r02 (`scripts/layout_dump.tcl` and `scripts/layout_picture.py`): macros grey, the west strip's lane receivers (orange) and elastic buffers (yellow), parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, unnamed gates light grey, and the keep-out outlined at the north-east corner.
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. It has been built and placed, and no run has reached clock tree synthesis, routing or GDS, so `signoff` has judged only `lock`, `design`, `bench` and `mutants`.
+
+Closed:
+- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes (figures `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24).
+- The Murphi models of the merge ordering (`make model`), whose findings are in the specification and the review table.
+- Constraints for `func` and `shift`, and the flow through detailed placement with its entry checks, the floorplan check and the four-state simulation.
+
+Open:
+- `mutants`: 21 of 30 caught over all modules (85% needed); listed in `signoff/pending`.
+- Size: about 117,000 synthesized cells and 127,000 placed instances against the requirements' estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (runs/r01-first-synthesis.rst), and its capacity is below the plan's 1.95 us of lane skew at the full rate.
+- Placed core slack is -25 ps in the combine, within the 5% allowed before the clock tree, and not yet closed.
+- Clock trees, hold, routing, GDS, power, IR drop, DRC, LVS, the Gray bus figures from extracted parasitics, the scan chains and their shift simulation, and coverage: not run.
+- The power grid's strap pitches are chosen but not yet derived from the workload's power against stated bump positions.
+
+The figures below come from commit `FIGURE_COMMIT` and run r02 of `runs/index.rst`, whose RTL predates only the widening of the stale-key rule from 4 to 5 frames.
 
 ## Targets
 
-TARGET_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Combined PRB interval | 8.0 core cycles | 7.99 | bench `workload` |
+| Latency, last partner's /T/ to first PRB byte | 24 core cycles | 24 | bench `workload`, `lane_reset` |
+| Elastic buffer peak fill, distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
+| Core setup slack at placement (SS, ideal clocks) | -47 ps at this stage, 0 at sign-off | -25 ps | r02 |
+| rx setup slack at placement | 0 ps | +1,235 ps | r02 |
+| Crossing delays at placement | 700 ps | 458 ps slack | r02 |
+| Starting utilization | 52% | 51.87% | r02 floorplan |
+| Die aspect | height 1.4 x width | 199.8 x 279.72 um | r02 floorplan |
+| SLVT share | at most 25% | 7.3% | r02, `scripts/slvt_share.tcl` |
+| Gray bus spread and delay | 100 ps, 700 ps | 25 ps, 118 ps (placement estimate) | r02, `scripts/gray_bus_report.tcl` |
+| Insertion delay, skew | 350 ps, 80 ps | no tree built | not run |
+| Static IR drop | 2% per rail | not run | |
+| Mutants caught | 85% of 30 | 70% | `signoff --only mutants` |
 
 ## Layout of the repository
 

@@ -51,4 +51,4 @@ The core clock is within 2.7% of its period, inside the plan's 5%. Every worst p
    * - egress to ``m_axis_tdata``
      - 179.7
 
-``scripts/check_floorplan.tcl`` passed on this database (utilization 51.87% at the floorplan, ratio 1.4000, keep-out empty, 495 pins on their edges, 8 macros, layers M2-M7) and failed on the copy with one macro turned. The scan chains are not stitched yet, so the script only notes them. No slew, capacitance or fanout violation remained.
+No slew, capacitance or fanout violation remained. ``scripts/check_floorplan.tcl`` passed on this placement and failed on the copy with one macro turned (``macro g_lane[0].u_rob.u_ram_lo.u_macro is R0, planned R180``). Run 05 repeats the check on its own floorplan.

@@ -1,40 +1,71 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Slack is at the slow corner (SS, 5% derate, the specification's uncertainties) with ideal clocks, since no run has reached clock tree synthesis yet. Area is standard cells plus macros. A record of each run that decided something follows the table.
+Each run takes the full design through the flow in ``flow/``. Setup slack is for ``core_clk`` at the slow corner (SS, 5% derates, uncertainties), with ideal clocks up to placement and the built tree after it. Hold is at the fast corner. Area is standard-cell area without the macros and taps. Every figure rests on the typical-only ``fakeram_256x128`` model and is an estimate. A record of each run follows the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - RTL
      - Stage reached
-     - Core WNS (ps)
-     - Core TNS (ps)
-     - Hold
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
      - Overflow
-     - DRC
-     - Synthesized cells
+     - DRC count
      - Area (um2)
-   * - r01
-     - first whole RTL, ``SECTION_TAGS`` = 8
-     - power grid (placement stopped by the entry check)
-     - not reached
-     - not reached
+     - Cells
+   * - :doc:`00-first-synthesis`
+     - synthesis, size decision
+     - not timed
+     - not timed
+     - not timed
      - not run
      - not run
-     - not run
+     - not measured
      - 137,204
-     - 29,342
-   * - r02
-     - combine rebuilt, ``SECTION_TAGS`` = 4
+   * - :doc:`01-lane-reset-constraint`
+     - global placement entry check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - 137,204
+   * - :doc:`02-placement-repair`
+     - repair before legalization
+     - -34.0
+     - -1,404
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - 121,856
+   * - :doc:`03-first-placement`
      - detailed placement
      - -25.0
      - -337
+     - not timed
      - not run
      - not run
+     - 17,531
+     - 117,304
+   * - :doc:`04-macro-clock`
+     - clock tree, legalization failed
+     - -70.8
+     - -2,232
+     - -142.1 before repair
      - not run
-     - 116,676
-     - 28,452
-
-Records: ``r01-first-synthesis.rst``, ``r02-first-placement.rst``.
+     - not run
+     - not measured
+     - not measured
+   * - :doc:`05-tree-and-global-route`
+     - global route
+     - -109.7
+     - -89,720
+     - -7.3
+     - 0
+     - not run
+     - 18,575
+     - 124,060

@@ -26,6 +26,7 @@ module guava_ulc_tb;
   logic core_rst_n = 1'b0;
   logic rx_rst_n [4] = '{default: 1'b0};
   logic [11:0] scan_out;
+  logic test_mode = 1'b0;
 
   guava_ulc dut (
     .core_clk(core_clk),
@@ -53,7 +54,7 @@ module guava_ulc_tb;
     .rx2_rst_n(rx_rst_n[2]),
     .rx3_rst_n(rx_rst_n[3]),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(12'h000),
     .scan_out(scan_out)
   );
@@ -1660,6 +1661,41 @@ module guava_ulc_tb;
     $display("slot probe of 318 PRBs a lane combined every section");
   endtask
 
+  // lane 2 holds a section of one frame when a section of the next frame commits behind it, then lanes 2 and 3
+  // alone combine a key with symbolId bit 5 set
+  task automatic order_probe(int frame, int first_index);
+    pcs_words_t stream;
+    pcs_words_t words;
+    section_key_t early;
+    section_key_t later;
+    section_key_t pair;
+    realtime start;
+    int index;
+    early = make_key(frame, first_index, eaxc_all, stream_prb);
+    later = make_key(frame + 1, first_index + 1, eaxc_all, stream_prb);
+    index = first_index + 2;
+    while (((index + key_offset) & 32) == 0)
+      index++;
+    pair = make_key(frame + 1, index, eaxc_high, stream_prb);
+    start = $realtime + 20.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      stream = section_words(lane, early, 3);
+      words = section_words(lane, later, 3);
+      foreach (words[word])
+        stream.push_back(words[word]);
+      schedule_words(lane, lane == 2 ? start : start + random_real(400.0, 500.0), stream);
+    end
+    schedule_words(2, start + 900.0, section_words(2, pair, 2));
+    schedule_words(3, start + random_real(1000.0, 1100.0), section_words(3, pair, 2));
+    wait_emitted(pair, 20000);
+    wait_quiet(100, 20000);
+    expect_partners(early, 4'hF);
+    expect_partners(later, 4'hF);
+    expect_partners(pair, 4'hC);
+    $display("order probe combined %s and %s across a frame and %s on lanes 2 and 3", key_text(early),
+             key_text(later), key_text(pair));
+  endtask
+
   // writes every counter, and counts the lane traffic from here on
   task automatic clear_through(int lane, int unsigned addresses[$]);
     byte unsigned operations[$];
@@ -2049,6 +2085,58 @@ module guava_ulc_tb;
       fail("no section was measured while a lane was in reset");
     latency_enforced = 0;
     slot_probe(stream_frame_of(stream_index), stream_index + 10);
+    test_mode_probe();
+  endtask
+
+  // test mode bypasses the lane reset synchronizer, so a start taken in the last reset cycle but one is lost.
+  // the open clock gates spoil the configuration, so this probe comes last and reads only the low counter bits.
+  task automatic test_mode_probe();
+    int unsigned addresses[$];
+    int unsigned before[$];
+    int unsigned after[$];
+    pcs_words_t words;
+    pcs_words_t second;
+    longint first_edge;
+    for (int lane = 0; lane < 4; lane++) begin
+      addresses.push_back(lane_register(lane, 'h04));
+      addresses.push_back(REG_OTHER_FRAMES + 4 * lane);
+    end
+    read_registers(0, addresses, before);
+    for (int lane = 0; lane < 4; lane++) begin
+      assert_resets(0, 4'(1 << lane));
+      wait_ns(60.0);
+
+      // the start reaches the lane receiver two edges before the release
+      wait_rx_edge(lane);
+      first_edge = rx_count[lane];
+      lane_hold[lane] = first_edge + 2;
+      words = raw_words(lane, 16'h0800, 96);
+      second = raw_words(lane, 16'h0800, 96);
+      foreach (second[index])
+        words.push_back(second[index]);
+      queue_words(lane, words);
+      while (rx_count[lane] < first_edge + 4)
+        wait_rx_edge(lane);
+      wait_ns(1.2);
+      test_mode = 1'b1;
+      while (rx_count[lane] < first_edge + 5)
+        wait_rx_edge(lane);
+      wait_ns(0.04);
+      release_resets(0, 4'(1 << lane));
+      wait_ns(0.5);
+      test_mode = 1'b0;
+      wait_ns(400.0);
+    end
+    read_registers(0, addresses, after);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (9'(after[2 * lane] - before[2 * lane]) != 9'd0)
+        fail($sformatf("lane %0d counted %0d bad frames after a release in test mode", lane,
+                       9'(after[2 * lane] - before[2 * lane])));
+      if (9'(after[2 * lane + 1] - before[2 * lane + 1]) != 9'd1)
+        fail($sformatf("lane %0d counted %0d frames of another EtherType after a release in test mode, expected 1",
+                       lane, 9'(after[2 * lane + 1] - before[2 * lane + 1])));
+    end
+    $display("test mode probe: a start two edges before the release was dropped on every lane");
   endtask
 
   // every kind of bad frame on every lane, counted from cleared counters
@@ -2591,6 +2679,7 @@ module guava_ulc_tb;
       first += count;
     end
     slot_probe(frame, first + 10);
+    order_probe(frame, first + 20);
   endtask
 
   initial begin : watchdog

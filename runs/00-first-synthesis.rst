@@ -1,5 +1,5 @@
-r01: first synthesis of the whole RTL
-=====================================
+Run 00: first synthesis and the size decision
+=============================================
 
 The first synthesis of every unit at full size, with ``SECTION_TAGS`` = 8, gave 137,204 cells (22,769 flops, 314 clock gates, 15.1% SLVT) and 29,342 um2 with the macros. The plan expected about 59,000 synthesized cells and 50,000 placed instances.
 

@@ -4,43 +4,47 @@ guava-ulc is the O-RAN fronthaul uplink combiner of a DAS hub. It takes four 25G
 
 ![placed design](doc/figures/place.png)
 
-Placed design of run r02 (`scripts/layout_dump.tcl` and `scripts/layout_picture.py`): macros grey, the west strip's lane receivers (orange) and elastic buffers (yellow), parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, unnamed gates light grey, and the keep-out outlined at the north-east corner.
+Placed design of run 05 (`runs/05-tree-and-global-route.rst`), drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py`: macros grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, gates without a unit name light grey, and the PLL keep-out outlined at the north-east corner.
 
 ## Status
 
-The design is not signed off. It has been built and placed, and no run has reached clock tree synthesis, routing or GDS, so `signoff` has judged only `lock`, `design`, `bench` and `mutants`.
+The design is not signed off. Run 05 took it through clock tree synthesis and global routing, with no overflow, and no run has reached detailed routing or GDS. `signoff` has judged `lock`, `design`, `bench` and `mutants` on the RTL, and `--early` on the placed database.
 
 Closed:
-- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes (figures `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24).
+- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24.
+- `signoff run --early` on the placed database passes lock, placement, constrained, exceptions and sdc in both modes.
 - The Murphi models of the merge ordering (`make model`), whose findings are in the specification and the review table.
-- Constraints for `func` and `shift`, and the flow through detailed placement with its entry checks, the floorplan check and the four-state simulation.
+- The floorplan check, the four-state simulation, the SLVT share and the Gray bus report (the last from placement estimates).
 
-Open:
-- `mutants`: 21 of 30 caught over all modules (85% needed); listed in `signoff/pending`.
-- Size: about 117,000 synthesized cells and 127,000 placed instances against the requirements' estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (runs/r01-first-synthesis.rst), and its capacity is below the plan's 1.95 us of lane skew at the full rate.
-- Placed core slack is -25 ps in the combine, within the 5% allowed before the clock tree, and not yet closed.
-- Clock trees, hold, routing, GDS, power, IR drop, DRC, LVS, the Gray bus figures from extracted parasitics, the scan chains and their shift simulation, and coverage: not run.
-- The power grid's strap pitches are chosen but not yet derived from the workload's power against stated bump positions.
+Open, each listed in `signoff/pending`:
+- `mutants`: 21 of 30 caught over all modules, against 85%.
+- Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (`runs/00-first-synthesis.rst`), and 4 tags carry less lane skew than the plan's 1.95 us.
+- Timing after the tree: `core_clk` setup -80.7 ps after the tree and -109.7 ps with global-route parasitics, with the worst paths at clock gate enables and in the combine's exponent select. Hold at the fast corner is -7.3 ps at global route.
+- The `core_clk` tree: 464 ps of insertion delay and 106 ps of skew against 350 ps and 80 ps. The lane trees meet both.
+- Not run: detailed routing, GDS, power, IR drop, DRC, LVS, the Gray bus figures from extracted parasitics, the scan chains and their shift simulation, coverage and gate-level simulation. The power grid's strap pitches are chosen, and not yet derived from the workload's power against stated bump positions.
 
-The figures below come from commit `FIGURE_COMMIT` and run r02 of `runs/index.rst`, whose RTL predates only the widening of the stale-key rule from 4 to 5 frames.
+The figures below come from commit FIGURE_COMMIT, run 05 of `runs/index.rst` and the bench on that commit's RTL.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | Combined PRB interval | 8.0 core cycles | 7.99 | bench `workload` |
-| Latency, last partner's /T/ to first PRB byte | 24 core cycles | 24 | bench `workload`, `lane_reset` |
-| Elastic buffer peak fill, distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
-| Core setup slack at placement (SS, ideal clocks) | -47 ps at this stage, 0 at sign-off | -25 ps | r02 |
-| rx setup slack at placement | 0 ps | +1,235 ps | r02 |
-| Crossing delays at placement | 700 ps | 458 ps slack | r02 |
-| Starting utilization | 52% | 51.87% | r02 floorplan |
-| Die aspect | height 1.4 x width | 199.8 x 279.72 um | r02 floorplan |
-| SLVT share | at most 25% | 7.3% | r02, `scripts/slvt_share.tcl` |
-| Gray bus spread and delay | 100 ps, 700 ps | 25 ps, 118 ps (placement estimate) | r02, `scripts/gray_bus_report.tcl` |
-| Insertion delay, skew | 350 ps, 80 ps | no tree built | not run |
+| Latency, last partner's /T/ to first PRB byte | 24 core cycles | 24 | bench `workload` and `lane_reset` |
+| Elastic buffer peak fill at distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
+| `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -5.3 ps | run 05 |
+| `core_clk` setup after the tree, at global route | 0 ps | -80.7 ps, -109.7 ps | run 05 |
+| Hold at FF, global route | 0 ps | -7.3 ps | run 05 |
+| `rx_clkN` setup | 0 ps | more than +1,200 ps | run 05 |
+| Global route overflow | 0 | 0 | run 05 |
+| Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 464 ps, 106 ps | run 05, `scripts/clock_tree_report.tcl` |
+| Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 188 ps, 29 ps at worst | run 05 |
+| Starting utilization | 52% | 51.87% | run 05 floorplan |
+| Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |
+| SLVT share | at most 25% | 6.87% at placement, 7.4% after the tree | run 05, `scripts/slvt_share.tcl` |
+| Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 22.5 ps, 116.8 ps (placement estimate) | run 05, `scripts/gray_bus_report.tcl` |
 | Static IR drop | 2% per rail | not run | |
-| Mutants caught | 85% of 30 | 70% | `signoff --only mutants` |
+| Mutants caught | 85% of 30 | 70% | `signoff run --only mutants` |
 
 ## Layout of the repository
 

@@ -23,7 +23,7 @@ Open, each listed in `signoff/pending`:
 - The `core_clk` tree: 464 ps of insertion delay and 106 ps of skew against 350 ps and 80 ps. The lane trees meet both.
 - Not run: detailed routing, GDS, power, IR drop, DRC, LVS, the Gray bus figures from extracted parasitics, the scan chains and their shift simulation, coverage and gate-level simulation. The power grid's strap pitches are chosen, and not yet derived from the workload's power against stated bump positions.
 
-The figures below come from commit FIGURE_COMMIT, run 05 of `runs/index.rst` and the bench on that commit's RTL.
+The figures below come from commit 262ff7a, run 05 of `runs/index.rst` and the bench on that commit's RTL.
 
 ## Targets
 

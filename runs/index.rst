@@ -69,3 +69,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not run
      - 18,575
      - 124,060
+   * - :doc:`06-tree-settings`
+     - clock tree; global route stopped (GRT-0229)
+     - -60.9
+     - -3,254
+     - -2.5
+     - stopped
+     - not run
+     - not measured
+     - not measured

@@ -17,8 +17,8 @@ foreach inst [$block getInsts] {
 }
 
 # tree from the clock ports, gated and free branches balanced together by the builder's own delay buffers
-# Clusters of 30 sinks within 60 um and a buffer every 80 um took the core tree from 468 to 408 ps of
-# insertion and from 107 to 72 ps of register skew, against the builder's defaults.
+# Clusters of 30 sinks within 60 um and a buffer every 80 um cut the core tree's insertion by about 60 ps
+# and its register skew by a third against the builder's defaults. A BUFx24 root stopped global routing (GRT-0229).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -distance_between_buffers 80

@@ -2092,8 +2092,8 @@ module guava_ulc_tb;
   // the open clock gates spoil the configuration, so this probe comes last and reads only the low counter bits.
   task automatic test_mode_probe();
     int unsigned addresses[$];
-    int unsigned before[$];
-    int unsigned after[$];
+    int unsigned counts_before[$];
+    int unsigned counts_after[$];
     pcs_words_t words;
     pcs_words_t second;
     longint first_edge;
@@ -2101,7 +2101,7 @@ module guava_ulc_tb;
       addresses.push_back(lane_register(lane, 'h04));
       addresses.push_back(REG_OTHER_FRAMES + 4 * lane);
     end
-    read_registers(0, addresses, before);
+    read_registers(0, addresses, counts_before);
     for (int lane = 0; lane < 4; lane++) begin
       assert_resets(0, 4'(1 << lane));
       wait_ns(60.0);
@@ -2127,14 +2127,14 @@ module guava_ulc_tb;
       test_mode = 1'b0;
       wait_ns(400.0);
     end
-    read_registers(0, addresses, after);
+    read_registers(0, addresses, counts_after);
     for (int lane = 0; lane < 4; lane++) begin
-      if (9'(after[2 * lane] - before[2 * lane]) != 9'd0)
+      if (9'(counts_after[2 * lane] - counts_before[2 * lane]) != 9'd0)
         fail($sformatf("lane %0d counted %0d bad frames after a release in test mode", lane,
-                       9'(after[2 * lane] - before[2 * lane])));
-      if (9'(after[2 * lane + 1] - before[2 * lane + 1]) != 9'd1)
+                       9'(counts_after[2 * lane] - counts_before[2 * lane])));
+      if (9'(counts_after[2 * lane + 1] - counts_before[2 * lane + 1]) != 9'd1)
         fail($sformatf("lane %0d counted %0d frames of another EtherType after a release in test mode, expected 1",
-                       lane, 9'(after[2 * lane + 1] - before[2 * lane + 1])));
+                       lane, 9'(counts_after[2 * lane + 1] - counts_before[2 * lane + 1])));
     end
     $display("test mode probe: a start two edges before the release was dropped on every lane");
   endtask

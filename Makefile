@@ -26,9 +26,14 @@ test: model-test bench
 include flow/flow.mk
 include scripts/own_checks.mk
 -include model/murphi/model.mk
+include scripts/scan.mk
 
 ci:
 	bash scripts/ci.sh
+
+# the whole flow to GDS, the sign-off command and the own checks
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

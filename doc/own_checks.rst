@@ -99,3 +99,79 @@ Each of the following faults, planted in a copy of one RTL file, makes the scrip
      - ``m_axis_tkeep`` and ``m_axis_tlast`` unknown, 4248 samples
    * - reset of ``buffer_count`` removed in ``reorder_buffer.sv``
      - outputs stay known, but enables of the reorder buffer clock gates and ``ce_in`` of every macro are unknown, 33916 samples
+
+Scan shift
+----------
+
+The chains are flushed through the gate-level netlist in Icarus, because the sign-off command does not trace them. ``make scan-sim`` runs ``scripts/scan_shift_sim.sh`` on ``build/flow/final.v`` and the chain file of the ``stitch`` stage, ``build/flow/scan_chains.txt``. Each line of that file is ``CHAIN POSITION INSTANCE``, and position 0 is the flop whose ``SI`` takes ``scan_in[CHAIN]``. Make variables ``SCAN_NETLIST``, ``SCAN_CHAINS`` and ``SCAN_DIR`` select other files, for example ``make scan-sim SCAN_NETLIST=build/flow/stitch.v`` on the stitched design before the clock tree. The testbench, the cell models and the logs are written to ``build/own/scan``.
+
+``scripts/scan_testbench.py`` reads the netlist and the chain file and writes the testbench, the pattern and the cell models. The combinational cells take the ASAP7 Verilog models of the PDK where they lie, which exist in the R flavour only, so each L and SL cell gets the R model under its own name. The clock gate ``ICGx1_ASAP7_75t_L`` and the macro take the models in ``tb/cells``. The flops, latches and any other clock gate size take behavioural models that the script writes in place of the PDK's models, which are built from user-defined primitives. Every cell has zero delay. A flop model updates its output with a nonblocking assignment, which takes effect only after every clock buffer of the time step has settled, so a flop behind more clock buffers than its neighbour still captures the neighbour's old value.
+
+The inputs are held in shift mode for the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Value
+   * - ``scan_en``, ``test_mode``
+     - 1
+   * - ``core_rst_n``, ``rx0_rst_n`` to ``rx3_rst_n``
+     - 1, released
+   * - lane words, ``st_time``, ``m_axis_tready``
+     - 0
+   * - ``core_clk``
+     - 10 ns period, rising 5 ns into each period
+   * - ``rx_clkN``
+     - 10 ns period, rising N + 1 ns after ``core_clk``
+   * - ``scan_in[N]``
+     - a pseudo-random bit, changed on the falling edge of the chain's clock
+
+Chains 0 to 3 shift on ``rx_clk0`` to ``rx_clk3`` and chains 4 to 11 on ``core_clk``. The lane clocks are staggered so that a chain which passes from one root into a root that rises later in the period loses a bit there and shows as one flop short. A chain that leaves its own root and comes back always does this at one of its two crossings. A chain that only ends in a root that rises earlier is not found this way.
+
+The shift runs for twice the longest chain plus 128 cycles (4,572 cycles for chains of 2,222 flops). Every chain therefore passes more than its own length plus 128 bits of the pattern. ``scan_out[N]`` is sampled 0.5 ns before each rising edge of the chain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Length
+     - ``scan_out[N]`` repeats ``scan_in[N]`` delayed by exactly as many cycles as the chain file lists flops for chain N, and inverted once per flop, because ``SDFHx1`` has only ``QN``
+   * - Unknown
+     - no unknown or floating value at ``scan_out[N]`` once the chain is full
+   * - Order
+     - in each of the last 32 cycles, ``QN`` of the flop at position P holds the bit applied P + 1 cycles earlier, inverted P + 1 times
+
+The seen length is found by comparing the output with the pattern at every delay from 1 cycle to the run length less 64, at either polarity, so a chain that is longer or shorter than its list reports its real length. A swap of two flops in the chain file or in the netlist leaves the length unchanged and is found by the order check. The script prints one line per chain and fails when any chain misses a check. It also fails when the netlist or the chain file is missing or cannot be parsed, when the netlist holds a module besides ``guava_ulc`` or a cell without a model, when a chain is missing or its positions are not 0 to its length less 1, when a listed instance is not a scan flop of the netlist or is listed twice, and when a scan flop of the netlist is in no chain. Icarus errors, any warning or error of the simulation and a run past ``SCAN_TIMEOUT`` (3,600 s) fail as well.
+
+The simulation checks the connection of the chains, not their timing. Cells and wires have no delay, so hold between neighbouring flops in shift is left to the shift mode of sign-off. Capture is not simulated, the resets stay released, and the logic ahead of the ``D`` pins is driven but not checked. The L and SL cells are simulated with the function of the R model only.
+
+``make scan-sim-bad`` shows that the check fails on a bad input. ``tests/cases/scan_faults.py`` writes a copy of the chain file in which the two middle flops of chain 2 are listed the wrong way round, and a copy of the netlist in which the middle flop of chain 7 takes the ``SI`` net of its predecessor, which leaves the predecessor out of the chain. The target passes only if the simulation fails on chains 2 and 7 and on no other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Instances
+     - Build
+     - Simulation
+     - Peak memory
+     - Result
+   * - ``build/flow/stitch.v``
+     - 127,181
+     - 10 s, 1.2 GB
+     - 593 s, 0.53 GB
+     - pass, every chain at its listed length
+   * - copy of ``stitch.v`` with the faults of ``scan-sim-bad``
+     - 127,181
+     - 10 s, 1.2 GB
+     - 671 s, 0.53 GB
+     - fail on chain 2 (2 flops misplaced) and chain 7 (2,220 flops seen, 2,221 listed)
+   * - ``build/flow/cts.odb`` after clock tree synthesis, written with ``write_verilog``
+     - 140,955
+     - 31 s, 1.3 GB
+     - 846 s, 0.55 GB
+     - pass, every chain at its listed length
+
+The simulation runs on one thread. ``build/flow/final.v`` has not been simulated yet.

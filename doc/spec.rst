@@ -100,6 +100,57 @@ The minimum reset length of 50 ns holds 19 cycles of the slowest lane clock. A c
 
 Every clock gate (``clock_gate``, an ``ICGx1`` cell) is enabled while its domain is in reset, so that gated registers see the synchronous reset. Its test enable is ``scan_en`` or ``test_mode``.
 
+Clock-domain crossings
+----------------------
+
+Every signal that passes between clocks, and every asynchronous input, is listed below, for each lane N. Every synchronizer has two stages in no scan chain, plain ``DFFHQNx1`` flops in ``bit_sync`` and ``DFFASRHQNx1`` flops with an asynchronous reset in ``reset_sync``. Every path in the table is bounded to 700 ps with ``set_max_delay -ignore_clock_latency`` and has no hold check. ``st_time``, ``m_axis_tready`` and the lane words are timed against their own clocks, and the configuration registers, counters and section tags are read only in ``core_clk``, so none of them crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+     - Why it is safe
+   * - write pointer (``wr_gray``, 4 bits)
+     - ``rx_clkN``
+     - ``core_clk``
+     - ``bit_sync`` on each bit
+     - Gray code changes one bit a write, so the read side sees the old or the new pointer and never reads an entry that is not yet written.
+   * - read pointer (``rd_gray``, 4 bits)
+     - ``core_clk``
+     - ``rx_clkN``
+     - ``bit_sync`` on each bit
+     - Gray code changes one bit a read, and a late pointer only holds the full flag for another lane cycle.
+   * - overflow toggle
+     - ``rx_clkN``
+     - ``core_clk``
+     - ``bit_sync``
+     - The level changes at most once a lane cycle (2.56 ns), which spans more than two core cycles, so the core counts every change.
+   * - elastic buffer entries (8 words of 71 bits)
+     - ``rx_clkN``
+     - ``core_clk``
+     - qualified by the synchronized write pointer
+     - An entry is written on the lane edge that moves the write pointer past it. The core loads it into its word register only after the new pointer has passed both stages, and the write side cannot reuse it until the read pointer has come back through two stages in ``rx_clkN``.
+   * - ``core_rst_n``
+     - asynchronous
+     - ``core_clk`` and every ``rx_clkN``
+     - ``reset_sync`` in each domain
+     - asserted asynchronously, released after two edges of each clock
+   * - ``rxN_rst_n``
+     - asynchronous
+     - ``rx_clkN``
+     - ``reset_sync``
+     - asserted asynchronously, released after two lane clock edges
+   * - ``rxN_rst_n``
+     - asynchronous
+     - ``core_clk``
+     - ``bit_sync``
+     - a level that lasts at least 50 ns, taken in the core at both edges synchronously, as described above
+
+In scan shift ``test_mode`` bypasses every ``reset_sync``, so the raw resets reach the registers of every domain. The tester holds the resets steady while the chains shift. The crossing check verifies the structure of each entry. The Gray coding, the toggle and the stability of the entries are exercised by the testbench runs at distinct ppm offsets and phases.
+
 Units
 -----
 
@@ -202,6 +253,28 @@ Sizing
 
 ``SECTION_TAGS`` sets the size of the tag queues, which are the largest part of the design that can move. It is set within 4 to 16 after the first synthesis so that the placed instance count comes nearest to 50,000. The capacity that each value carries is given in the interface chapter.
 
+Scan
+----
+
+Every flop except the 98 synchronizer flops is an ``SDFHx1`` scan flop, 20,529 in all. The flops are swapped after synthesis and stitched after detailed placement, so that each chain follows the placement. There are 12 chains, one to a domain for the lanes and eight for ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 3
+     - ``rx_clk0`` to ``rx_clk3``
+     - 690
+   * - 4 to 11
+     - ``core_clk``
+     - 2,221 or 2,222
+
+The core flops are sorted by the mean x of their clock branch (a clock gate's output, or the ungated root) and cut into eight equal chains from west to east. A chain visits its branches in a path that runs up the west half of its area and back down the east half, and within each branch the flops are taken in the same pattern, row band by row band. Neighbours on one branch see little clock skew, so few shift paths need hold buffers. Every chain starts and ends at the south edge, where its ports are. ``SDFHx1`` has only an inverted output, so each stage inverts the data that it shifts. The last flop of a chain drives ``scan_out`` through a buffer.
+
+Shift paths are repaired for hold after the clock tree and again at global routing with ``scan_en`` held high, so that the delay cells go on the branches to ``SI`` and leave the functional paths alone. No chain contains a synchronizer flop, so none ends on a synchronizer's first stage.
+
 Floorplan
 ---------
 
@@ -228,4 +301,78 @@ Each strip and channel is sized from the area of the logic that it holds at a de
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row, M5 straps at a 5.4 um pitch crossed by M6 straps at 5.4 um, M7 straps at 10.8 um, and M8 and M9 straps 1.6 um wide at a 21.6 um pitch over the whole core. Every layer is cut around the keep-out. Over each macro, M5 straps at a 2.7 um pitch reach the macro's M4 supply bars. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the generator's default arrays break the via spacing rules there. Signals use M1 to M7, and M8 and M9 carry only the grid.
+The grid has M1 and M2 rails on every row, M5 straps at a 2.7 um pitch crossed by M6 straps at 5.4 um, M7 straps at 10.8 um, and M8 and M9 straps 2.0 um wide at a 10.8 um pitch over the whole core. Every layer is cut around the keep-out. Over each macro, M5 straps at a 2.7 um pitch reach the macro's M4 supply bars. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the generator's default arrays break the via spacing rules there. Signals use M1 to M7, and M8 and M9 carry only the grid. The strap pitches and widths follow from the workload power and the hub's bumps below.
+
+Feed points
+~~~~~~~~~~~
+
+The block is fed from the hub's bumps on M9. The bump array is assumed to have a pitch of 43.2 um in both directions, with VDD and VSS alternating in a checkerboard, so the bumps of one rail are 61 um apart on the diagonals and 86.4 um apart along the rows and columns. Each bump has a 16 um square pad, which joins the M9 straps of its own net that run beneath it. The array starts 6.08 um from the west edge of the die and 10.8 um from the south edge, so every pad is centered on a VDD and VSS strap pair. Of the 35 array positions over the block one lies on the keep-out, which leaves 17 bumps on each rail. Sign-off models each pad as five points 3.2 um apart along the strap under it.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Power is taken from the testbench's sustained workload (``+test=workload``) in mode ``func`` at SS (0.63 V, 100 C). The drop is judged against the supply, so SS is the worst of the three corners. Its power is close to that at TT (69.7 mW against 72.0 mW over the whole run) but is drawn at 0.63 V, and the leakage of the standard cells is eight times that at TT. The window runs from 6 us to 36 us of the run. It starts after the backlog stall and the first combined sections, and it ends with the last combined section. In it all four lanes arrive at their full rate and the output carries about 193 beats every microsecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Whole run (41.5 us)
+     - Sustained window
+   * - standard cells, clock tree included
+     - 21.8 mW
+     - 28.1 mW
+   * - macros, as their Liberty gives them
+     - 23.9 mW
+     - 23.9 mW
+   * - macros, 3 mW each from the limits
+     - 24.0 mW
+     - 24.0 mW
+   * - total
+     - 69.7 mW
+     - 76.0 mW
+
+These are estimates. The activity comes from the workload run on the gate-level netlist of the global-route database, the parasitics are estimated from placement, and the window figure raises the dynamic power of the standard cells by the ratio of toggle rates of the data nets in the window and in the whole run (1.32). The macro model is abstract. Its Liberty gives each macro 2.99 mW, all of it on the clock pin, and sign-off adds the 3 mW of the requirements to that, so each macro counts about 6 mW.
+
+At 0.63 V, 76 mW draws 121 mA on each rail, 2.2 A/mm2 over the core, or 7.1 mA for each bump. The limit of 2% is 12.6 mV on each rail.
+
+Derivation
+~~~~~~~~~~
+
+The drop has two main parts: the spread of each bump's current through the M8 and M9 mesh, and the last few microns of the rails.
+
+Each bump serves 3,732 um2 of the core, a circle of 34.5 um radius, through a pad that acts as a contact of about 4 um radius. A sheet of resistance R fed so drops I R (ln(34.5/4) - 1/2) / 2 pi at the edge of the circle. M8 and M9 have 0.401 ohm per square. With straps 1.6 um wide at a 21.6 um pitch the mesh has 5.4 ohm per square and the spread alone is 10.1 mV, 80% of the budget. The M8 and M9 straps are therefore made as wide as the layers allow (2.0 um) at half the pitch (10.8 um), which gives 2.17 ohm per square and a spread of 4.0 mV. At this pitch a 16 um pad also covers a whole strap of each net wherever the array lands, since 10.8 + 2.0 um is less than 16 um.
+
+The M1 and M2 rails together have 28 ohm per micron, and a row that ends at a macro halo is fed only from the last M5 strap before it, up to 7.4 um away at a 5.4 um strap pitch. The clock tree puts groups of ``BUFx16f`` buffers at such row ends, and with every M9 strap held at the supply along its whole length the worst of them still drops 10.9 mV. M5 straps at a 2.7 um pitch bring every row end within 4.7 um of a strap and halve the current of each strap connection.
+
+The drop was computed with OpenROAD's ``analyze_power_grid`` as sign-off runs it, with the resistances that sign-off takes for the kit, the power of each instance in the sustained window and the feed points above. Each row of the table rebuilt the grid on the global-route database. The first row holds every M9 strap at the supply along its whole length, which shows the drop below M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst
+     - VSS worst
+     - VDD mean
+   * - M5 at 5.4 um, M8 and M9 1.6 um at 21.6 um, fed along every M9 strap
+     - 10.9 mV (1.73%)
+     - 7.4 mV (1.17%)
+     - 1.1 mV
+   * - M5 at 5.4 um, M8 and M9 1.6 um at 21.6 um
+     - 16.9 mV (2.68%)
+     - 12.6 mV (2.00%)
+     - 5.7 mV
+   * - M5 at 2.7 um, M8 and M9 1.6 um at 21.6 um
+     - 11.8 mV (1.87%)
+     - 9.6 mV (1.52%)
+     - 5.4 mV
+   * - M5 at 5.4 um, M8 and M9 2.0 um at 10.8 um
+     - 13.0 mV (2.06%)
+     -
+     - 2.9 mV
+   * - M5 at 2.7 um, M8 and M9 2.0 um at 10.8 um
+     - 7.9 mV (1.25%)
+     - 5.2 mV (0.82%)
+     - 2.6 mV
+
+Only the last grid meets 2% with margin for the routed layout and its extracted parasitics. In every case the worst cell is a clock buffer at a row end beside a macro halo, such as ``clkbuf_leaf_38_core_clk`` at (119.7, 62.9) um on VDD. The M5 straps at 2.7 um take about 15% of the M5 tracks, against 7.5% at 5.4 um, and M5 was 17% used at the last global route.

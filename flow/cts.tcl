@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing_report.tcl
 
-read_db $out/place.odb
+read_db $out/stitch.odb
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl
 set block [ord::get_db_block]
@@ -92,6 +92,12 @@ repair_timing -setup -repair_tns 100
 # the hold buffers of the platform's delay cells are freed, since each takes the place of several plain buffers
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
+
+# The shift paths get their hold repair with the scan enable held high, so that the delay goes on the
+# branches to SI alone and the functional paths keep their setup slack.
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 # legalization
 detailed_placement

@@ -1,9 +1,10 @@
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
+GRT_REPAIR ?= 1
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*_pkg.sv rtl/*.sv | awk '!seen[$$0]++')
 FLOW_TIME = /usr/bin/time -f "%e s, %M kB"
 
-export FLOW_DIR FLOW_THREADS
+export FLOW_DIR FLOW_THREADS GRT_REPAIR
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 
@@ -12,7 +13,7 @@ FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 FLOW_TIMING = constraints/func.sdc flow/design_setup.tcl
 FLOW_REPORT = flow/timing_report.tcl
 
-.PHONY: synth scan floorplan pdn global_place resize detail_place place cts global_route floorcheck floorcheck_bad flowcheck_bad
+.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route finish gds floorcheck floorcheck_bad flowcheck_bad
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -21,8 +22,12 @@ pdn: $(FLOW_DIR)/pdn.odb
 global_place: $(FLOW_DIR)/global_place.odb
 resize: $(FLOW_DIR)/resize.odb
 detail_place place: $(FLOW_DIR)/place.odb
+stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
+detail_route route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # each stage depends on a digest of its inputs, rewritten only when their content changes,
 # so a fresh checkout with new file dates does not rebuild what is already there
@@ -40,8 +45,12 @@ $(eval $(call flow_digest,pdn,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMM
 $(eval $(call flow_digest,global_place,$(FLOW_DIR)/pdn.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
 $(eval $(call flow_digest,resize,$(FLOW_DIR)/global_place.odb flow/resize.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
 $(eval $(call flow_digest,detail_place,$(FLOW_DIR)/resize.odb flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
-$(eval $(call flow_digest,cts,$(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,stitch,$(FLOW_DIR)/place.odb flow/stitch.tcl $(FLOW_COMMON)))
+$(eval $(call flow_digest,cts,$(FLOW_DIR)/stitch.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,global_route,$(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,detail_route,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
+$(eval $(call flow_digest,finish,$(FLOW_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))
 
 $(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt &: $(FLOW_DIR)/synth.md5
 	RTL_FILES="$(FLOW_RTL)" SYNTH_CLOCK_PS=941 $(FLOW_TIME) -o $(FLOW_DIR)/synth.time \
@@ -52,6 +61,15 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.md5
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/detail_place.md5
 	$(FLOW_TIME) -o $(FLOW_DIR)/detail_place.time $(OPENROAD) -log $(FLOW_DIR)/detail_place.log flow/detail_place.tcl
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/detail_route.md5
+	$(FLOW_TIME) -o $(FLOW_DIR)/detail_route.time $(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/finish.md5
+	$(FLOW_TIME) -o $(FLOW_DIR)/finish.time $(OPENROAD) -log $(FLOW_DIR)/finish.log flow/finish.tcl
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.md5
+	$(FLOW_TIME) -o $(FLOW_DIR)/gds.time $${PYTHON_EXE:-python3} flow/gds.py > $(FLOW_DIR)/gds.log 2>&1
 
 # floorplan and scan targets held on the placed design
 floorcheck: $(FLOW_DIR)/place.odb

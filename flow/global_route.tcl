@@ -28,11 +28,39 @@ if {![llength $totals]} {
 set overflow [lindex $totals end]
 puts "global route overflow: $overflow"
 
-# timing on global-route parasitics
+# timing on global-route parasitics, before repair
+estimate_parasitics -global_routing
+report_setup $out/route_setup_before.txt slow
+report_hold $out/route_hold_before.txt fast
+puts [exec head -9 $out/route_setup_before.txt]
+puts [exec head -9 $out/route_hold_before.txt]
+
+# repair at both corners on the routed estimate, then the changed nets are routed again
+# GRT_REPAIR=0 leaves the repair out, since at this size it takes over an hour
+if {$overflow == 0 && $::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -max_utilization 70
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 10 -max_utilization 70
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -max_utilization 70
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+  global_connect
+  check_supplies
+}
+
+# timing after repair
 estimate_parasitics -global_routing
 report_setup $out/route_setup.txt slow
 report_hold $out/route_hold.txt fast
-puts [exec head -9 $out/route_setup.txt]
+set size [report_size]
+set file [open $out/route_setup.txt a]
+puts $file "\n$size"
+close $file
+puts "$size\n[exec head -9 $out/route_setup.txt]"
 puts [exec head -9 $out/route_hold.txt]
 
 # a congested result is kept apart, so that make never takes it for a routed stage

@@ -1,0 +1,18 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $out/global_route.odb
+read_constraints constraints/func.sdc
+source flow/design_setup.tcl
+set_propagated_clock [all_clocks]
+
+# signals on M2 to M7, with the guides of global routing
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -drc_report_iter_step 5 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route violations: $violations"
+
+write_db $out/route.odb
+if {$violations > 0} {
+  error "detailed_route: $violations violations left, see $out/route_drc.rpt"
+}

@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -distance_between_buffers 80
+# A BUFx24 on a long clock wire stopped global routing (GRT-0229) in two runs, so the largest buffer is barred.
+set_dont_use [get_lib_cells BUFx24_ASAP7_75t_L]
 repair_clock_nets
 
 # the free clock net above the gate of a register, or its own leaf where it has no gate

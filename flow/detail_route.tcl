@@ -6,9 +6,8 @@ read_constraints constraints/func.sdc
 source flow/design_setup.tcl
 set_propagated_clock [all_clocks]
 
-# signals on M2 to M7, with the guides of global routing
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -drc_report_iter_step 5 -verbose 1
+# signals on M2 to M7 as set_routing_layers gives, with the guides of global routing
+detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 

@@ -9,8 +9,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # decap first, then fillers in what is left, both without metal above the rails
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# each threshold voltage has its own set, since the implant must match the neighbours
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

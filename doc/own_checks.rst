@@ -1,7 +1,7 @@
 Project measurements
 ====================
 
-Four targets of guava_ulc are not judged by the sign-off command, so the project measures them with scripts of its own: the Gray pointer buses of the elastic buffers, the clock trees, the share of SLVT cells and the state of the control outputs after reset. ``make own-checks`` runs all four, and each has its own make target. Every script prints a table and ends with a line that starts with ``PASS`` or ``FAIL``. A miss, a missing input, a file that cannot be read or an object that is not found gives a ``FAIL`` line and a nonzero exit status. The full logs are kept in ``build/own/``.
+Five targets of guava_ulc are not judged by the sign-off command, so the project measures them with scripts of its own: the Gray pointer buses of the elastic buffers, the clock trees, the share of SLVT cells, the state of the control outputs after reset and the scan chains. ``make own-checks`` runs the first four and ``make scan-sim`` the scan shift simulation, each target has its own make target, and ``make signoff`` runs them all after the sign-off command. Every script prints a table and ends with a line that starts with ``PASS`` or ``FAIL``. A miss, a missing input, a file that cannot be read or an object that is not found gives a ``FAIL`` line and a nonzero exit status. The full logs are kept in ``build/own/``.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,10 @@ Four targets of guava_ulc are not judged by the sign-off command, so the project
      - ``scripts/xprop_sim.sh``
      - RTL files of ``design.json``, ``tb/xprop_tb.sv``, ``tb/cells``
      - no unknown control output after reset
+   * - ``scan-sim``
+     - ``scripts/scan_shift_sim.sh``
+     - final netlist, ``scan_chains.txt`` of the stitching stage
+     - every chain shifts its pattern through exactly its listed flops
 
 The database defaults to ``build/flow/final.odb`` and the parasitics to the SPEF files that sign-off extracts (``build/signoff/guava_ulc/parasitics/SS.spef`` and ``FF.spef``). Make variables ``OWN_ODB`` and ``OWN_PARASITICS`` select others, for example ``make gray-buses OWN_ODB=build/flow/place.odb OWN_PARASITICS=--estimate`` on the placed design. With ``--estimate`` the parasitics are estimated from placement, and the report says that every figure is an estimate. The timing scripts load the libraries and corners of ``flow/setup.tcl`` and run OpenROAD with two threads.
 

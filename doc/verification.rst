@@ -130,3 +130,107 @@ The cases rely on these readings of the interface chapter.
      - ``OUT_DST_MAC_HI`` bits 15:8 hold byte 0 of the address
    * - Answer latency
      - an answer leaves within 100 core cycles when the output is idle
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the twelve runs must catch 85% and 70% of them. Several own runs end with probes that reach behaviour which the main traffic leaves alone. Each probe checks only the rules of the interface chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Run
+     - Traffic and check
+   * - slot
+     - ``race``, ``lane_reset``, ``min_reset``, ``stalls``, ``skew``
+     - six sections of 53 PRBs on every lane need every PRB slot again, and each is combined from all four lanes
+   * - pop
+     - ``race``
+     - in 32 pairs of one-PRB sections the second section of one lane commits close to the emission of the first, swept one core cycle at a time, and both are combined from all four lanes
+   * - test mode
+     - ``lane_reset``
+     - ``test_mode`` rises in the last cycle of a lane reset, and a start two lane cycles before the release is dropped
+   * - expiry
+     - ``stalls``
+     - ``LATE_WINDOW`` is 4095 and the output is blocked while the reader holds two full sections. One lane in each of four rounds holds two sections that no other lane sends, both windows run out in the queue, and the second section must leave within 200 ns of the first once the output opens. Late one-PRB sections then run each write pointer up to the unread PRBs.
+   * - collision
+     - ``stalls``
+     - five sections on every lane, each followed by a late one-PRB section, take all 256 slots while the output is blocked. The output then accepts about one cycle in 33 while late one-PRB sections keep arriving, so the write pointer meets the oldest unread PRB at nearly every slot. Every section must be combined intact.
+   * - carry
+     - ``skew``
+     - 520 one-PRB sections on lanes 0, 1 and 3 while lane 2 is silent, each of them cut or expired and mismatched on lanes 1 and 3. From cleared counters, ``FRAMES`` and ``MISMATCH_DROPS`` of lanes 1 and 3, ``SECTIONS_OUT`` and ``PRBS_OUT`` must read exactly 520.
+   * - order
+     - ``skew``
+     - in four rounds one lane holds two sections of one frame when a section of the next frame commits behind them, while the other lanes lag by 400 to 500 ns, and every section is combined from all four lanes. Lanes 2 and 3 then combine a key with symbolId bit 5 set.
+
+The figures come from ``signoff run signoff/guava_ulc.toml --only mutants`` with the default draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Caught over all modules
+     - Caught in control logic
+   * - before the carry, order, pop, expiry and collision probes
+     - 21 of 30 (70%)
+     - 14 of 20 (70%)
+   * - with them, one collision round
+     - 25 of 30 (83.3%)
+     - 17 of 20 (85%)
+
+The second collision round was added for a mutant that never marks slot 127 of lane 0 as occupied, which one round missed with the seed of ``stalls``, because a round does not probe the slots that it reads while the output is blocked or the slots of the late sections between its five. With the second round the ``stalls`` run fails on that mutant and still passes on the range clear mutant below. A full count with the second round has not been completed.
+
+These mutants survive, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``reset_sync`` of lane 1's reset gives no reset while ``test_mode`` is high
+     - The core side flushes the lane's words for the whole lane reset through its own synchronizer, which ``test_mode`` does not bypass, and in test mode the open clock gates rewrite every elastic buffer entry, so no output shows the change. Test mode has no function to check beyond the scan shift simulation.
+   * - bit 1 of lane 1's read pointer stuck at 1 in the lane clock domain
+     - The write side uses the read pointer only for its full flag, and a wrong bit 1 raises a false full flag only when the buffer holds 5 or more words. The read side takes a word in nearly every core cycle, and no run fills the buffer beyond one word.
+   * - the core reset does not reach lane 1's receiver
+     - The elastic buffer's write side takes the same synchronized core reset, so the receiver's words are dropped in the same cycles. A frame that the receiver keeps across the reset reaches the parser without its start flag and is discarded, and only the phase-dependent peak fill in ``EB_STATUS`` can differ.
+   * - a range clear in slot group 0xA of lane 3 also clears the slots of that group below the range
+     - It shows only when a section's unread tail and the first slot of a later late or aborted section share a group and the write pointer comes round to that tail. The collision probe makes this happen at five group boundaries a lane in each round, and where they fall depends on the lane's write pointer, so the catch depends on the seed of ``stalls`` (seed 1 catches it, seeds 2, 3 and 11 do not).
+
+Coverage
+--------
+
+``signoff run signoff/guava_ulc.toml --only coverage`` counts the RTL's lines and branches over the twelve runs, with every instance of a module counted once, and asks for 90% of each. No exclusion is configured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Lines
+     - Branches
+   * - before the probes
+     - 1,289 of 1,302 (99.0%)
+     - 433 of 445 (97.3%)
+   * - with the pop probe and the header format drops
+     - 1,291 of 1,302 (99.2%)
+     - 436 of 445 (98.0%)
+
+These branches are not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``control``, ``if (answer_count == '0)``
+     - The parser offers only configuration messages of 1 to 4 commands, so no input reaches it.
+   * - ``elastic_buffer``, a write into a full buffer, and the overflow count in ``control``
+     - The read side takes a word in nearly every core cycle and the parser holds only briefly at the end of a frame, so no run fills the buffer beyond one word.
+   * - ``reorder_buffer``, the second PRB in the parser's two-word write buffer
+     - A read takes the macro for one cycle in eight, and the parser has not delivered a second PRB within that cycle in any run.
+   * - ``reorder_buffer``, a rewind that joins a return range still waiting for the clear port
+     - Not reached by any run.
+   * - ``parser``, a section longer than the payload that is left
+     - The header format probe sends a payload size one PRB short, which the parser drops by another branch.
+   * - ``tag_queue``, removal of an entry other than the head in the cycle of an insertion below that entry
+     - The merge pops the head that it compared, and a lane that keeps the ascending key order never inserts below its head.

@@ -78,3 +78,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not run
      - not measured
      - not measured
+   * - :doc:`07-scan-and-route`
+     - scan chains, clock tree, global route; detailed route in progress
+     - -161.0
+     - -212,397
+     - -17.3
+     - 0
+     - 4,769 after the third pass
+     - 18,480
+     - 122,344

@@ -1661,39 +1661,95 @@ module guava_ulc_tb;
     $display("slot probe of 318 PRBs a lane combined every section");
   endtask
 
-  // lane 2 holds a section of one frame when a section of the next frame commits behind it, then lanes 2 and 3
-  // alone combine a key with symbolId bit 5 set
+  // 520 one-PRB sections on lanes 0, 1 and 3 with lane 2 silent, every one cut or expired and mismatched on
+  // lanes 1 and 3, so that the counters read here count well past 512 from a clear
+  task automatic carry_probe(int frame, int first_index, int count);
+    pcs_words_t stream [4];
+    pcs_words_t words;
+    section_info sections[$];
+    section_key_t key;
+    int unsigned addresses[$];
+    int unsigned values[$];
+    string names[$];
+    realtime start;
+    clear_counters();
+    for (int index = 0; index < count; index++) begin
+      key = make_key(frame, first_index + index, eaxc_all, stream_prb);
+      foreach (stream[lane]) begin
+        if (lane == 2)
+          continue;
+        sections.delete();
+        sections.push_back(new_section(lane, key, 1, lane == 0 ? 12'h100 : 12'(12'h200 + lane)));
+        words = message_words(lane, sections);
+        foreach (words[word])
+          stream[lane].push_back(words[word]);
+      end
+    end
+    start = $realtime + 20.0;
+    schedule_words(0, start + 15.0, stream[0]);
+    schedule_words(1, start, stream[1]);
+    schedule_words(3, start, stream[3]);
+    wait_emitted(key, 40000);
+    wait_quiet(LATE_WINDOW_RESET + 300, 30000);
+
+    // lane 0 also carries the configuration messages, so its frame count is not compared
+    addresses = '{lane_register(1, 'h00), lane_register(3, 'h00), lane_register(1, 'h10), lane_register(3, 'h10),
+                  REG_SECTIONS_OUT, REG_PRBS_OUT, REG_WINDOW_CUTS, REG_WINDOW_EXPIRIES};
+    names = '{"FRAMES_1", "FRAMES_3", "MISMATCH_DROPS_1", "MISMATCH_DROPS_3", "SECTIONS_OUT", "PRBS_OUT"};
+    read_registers(0, addresses, values);
+    foreach (names[index])
+      if (values[index] != count)
+        fail($sformatf("%s reads %0d after the carry probe, expected %0d", names[index], values[index], count));
+    if (values[6] + values[7] != count || values[6] < 512)
+      fail($sformatf("carry probe: %0d cuts and %0d expiries for %0d sections without lane 2", values[6], values[7],
+                     count));
+    $display("carry probe: %0d sections, %0d cuts, %0d expiries", count, values[6], values[7]);
+  endtask
+
+  // in each round one lane holds two sections of one frame when a section of the next frame commits behind them,
+  // then lanes 2 and 3 alone combine a key with symbolId bit 5 set
   task automatic order_probe(int frame, int first_index);
     pcs_words_t stream;
     pcs_words_t words;
-    section_key_t early;
-    section_key_t later;
+    section_key_t keys [3];
     section_key_t pair;
     realtime start;
+    int lead;
     int index;
-    early = make_key(frame, first_index, eaxc_all, stream_prb);
-    later = make_key(frame + 1, first_index + 1, eaxc_all, stream_prb);
-    index = first_index + 2;
+    for (int round = 0; round < 4; round++) begin
+      lead = (2 + round) % 4;
+      keys[0] = make_key(frame + round, first_index + 3 * round, eaxc_all, stream_prb);
+      keys[1] = make_key(frame + round, first_index + 3 * round + 1, eaxc_all, stream_prb);
+      keys[2] = make_key(frame + round + 1, first_index + 3 * round + 2, eaxc_all, stream_prb);
+      start = $realtime + 20.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        stream.delete();
+        foreach (keys[key]) begin
+          words = section_words(lane, keys[key], 3);
+          foreach (words[word])
+            stream.push_back(words[word]);
+        end
+        schedule_words(lane, lane == lead ? start : start + random_real(400.0, 500.0), stream);
+      end
+      wait_emitted(keys[2], 20000);
+      wait_quiet(100, 20000);
+      foreach (keys[key])
+        expect_partners(keys[key], 4'hF);
+      $display("order probe combined %s, %s and %s across a frame, lane %0d first", key_text(keys[0]),
+               key_text(keys[1]), key_text(keys[2]), lead);
+    end
+
+    index = first_index + 12;
     while (((index + key_offset) & 32) == 0)
       index++;
-    pair = make_key(frame + 1, index, eaxc_high, stream_prb);
+    pair = make_key(frame + 4, index, eaxc_high, stream_prb);
     start = $realtime + 20.0;
-    for (int lane = 0; lane < 4; lane++) begin
-      stream = section_words(lane, early, 3);
-      words = section_words(lane, later, 3);
-      foreach (words[word])
-        stream.push_back(words[word]);
-      schedule_words(lane, lane == 2 ? start : start + random_real(400.0, 500.0), stream);
-    end
-    schedule_words(2, start + 900.0, section_words(2, pair, 2));
-    schedule_words(3, start + random_real(1000.0, 1100.0), section_words(3, pair, 2));
+    schedule_words(2, start, section_words(2, pair, 2));
+    schedule_words(3, start + random_real(100.0, 200.0), section_words(3, pair, 2));
     wait_emitted(pair, 20000);
     wait_quiet(100, 20000);
-    expect_partners(early, 4'hF);
-    expect_partners(later, 4'hF);
     expect_partners(pair, 4'hC);
-    $display("order probe combined %s and %s across a frame and %s on lanes 2 and 3", key_text(early),
-             key_text(later), key_text(pair));
+    $display("order probe combined %s on lanes 2 and 3", key_text(pair));
   endtask
 
   // writes every counter, and counts the lane traffic from here on
@@ -1917,6 +1973,33 @@ module guava_ulc_tb;
     if (int'(read_expiries) < alone || int'(read_expiries) > alone + combined)
       fail($sformatf("WINDOW_EXPIRIES reads %0d, %0d sections left alone after their window", read_expiries, alone));
     slot_probe(1, trial + 10);
+    pop_probe(1, trial + 20);
+  endtask
+
+  // a lane's next section commits close to the cycle in which its head is popped, swept one core cycle at a time
+  task automatic pop_probe(int frame, int first_index);
+    section_key_t first;
+    section_key_t next;
+    pcs_words_t words;
+    pcs_words_t more;
+    int lead;
+    for (int step = 0; step < 32; step++) begin
+      lead = step % 4;
+      first = make_key(frame, first_index + 2 * step, eaxc_all, stream_prb);
+      next = make_key(frame, first_index + 2 * step + 1, eaxc_all, stream_prb);
+      for (int lane = 0; lane < 4; lane++) begin
+        words = section_words(lane, first, 1);
+        more = section_words(lane, next, 1);
+        foreach (more[word])
+          words.push_back(more[word]);
+        schedule_words(lane, $realtime + (lane == lead ? 0.0 : (8 + step) * period_ns), words);
+      end
+      wait_emitted(next, 20000);
+      wait_quiet(60, 20000);
+      expect_partners(first, 4'hF);
+      expect_partners(next, 4'hF);
+    end
+    $display("pop probe: 32 pairs combined with the second commit swept across the pop of the first");
   endtask
 
   // a stream of sections, the same keys on every lane with each lane's own delay
@@ -2197,6 +2280,11 @@ module guava_ulc_tb;
       // format drops: compression header, and a payload size beyond the message
       queue_words(lane, changed_words(lane, key, 30, 8'h81));
       queue_words(lane, changed_words(lane, key, 17, 8'(14 + 56 + 36)));
+
+      // eCPRI revision 2, the C bit, and a payload size one PRB short of the section
+      queue_words(lane, changed_words(lane, key, 14, 8'h20));
+      queue_words(lane, changed_words(lane, key, 14, 8'h11));
+      queue_words(lane, changed_words(lane, key, 17, 8'(8 + 6 + 28)));
 
       // no gain-table entry
       queue_words(lane, section_words(lane, make_key(frame, first_index + lane, unknown, stream_prb), 2));
@@ -2524,6 +2612,7 @@ module guava_ulc_tb;
     pcs_words_t stream;
     pcs_words_t words;
     realtime start;
+    watchdog_ns = 150000.0;
     first_entry = 1;
     own_start(60.0);
     frame = random_range(0, 255);
@@ -2613,6 +2702,115 @@ module guava_ulc_tb;
       if (read_overflow[lane] == 0)
         fail($sformatf("lane %0d counted no overflow with 318 PRBs sent into a blocked output", lane));
     slot_probe(frame, 20);
+    expiry_probe(frame, 30);
+    collision_probe(frame, 50);
+  endtask
+
+  // the second section of a lane's queue runs out the longest window while the head cannot leave, so it must
+  // follow the head at once. one lane in each round carries both, so that no partner's window stands in for its
+  // own. behind them every lane sends late one-PRB sections until its write pointer meets the unread PRBs.
+  task automatic expiry_probe(int frame, int first_index);
+    section_key_t full [2];
+    section_key_t head;
+    section_key_t second;
+    section_key_t late;
+    pcs_words_t stream;
+    pcs_words_t words;
+    realtime start;
+    realtime gap;
+    int head_position;
+    int second_position;
+    write_register(0, REG_LATE_WINDOW, 4095);
+    late = make_key(frame - 1, first_index, eaxc_all, stream_prb);
+    for (int round = 0; round < 4; round++) begin
+      full[0] = make_key(frame, first_index + 4 * round, eaxc_all, stream_prb);
+      full[1] = make_key(frame, first_index + 4 * round + 1, eaxc_all, stream_prb);
+      head = make_key(frame, first_index + 4 * round + 2, eaxc_all, stream_prb);
+      second = make_key(frame, first_index + 4 * round + 3, eaxc_all, stream_prb);
+      tready_mode = 1;
+      start = $realtime + 20.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        send_section(lane, full[0], 53, start);
+        send_section(lane, full[1], 40, start);
+        if (lane == round) begin
+          send_section(lane, head, 2, start);
+          send_section(lane, second, 2, start);
+        end
+        stream.delete();
+        for (int index = 0; index < 180; index++) begin
+          words = section_words(lane, late, 1);
+          foreach (words[word])
+            stream.push_back(words[word]);
+        end
+        schedule_words(lane, start, stream);
+      end
+
+      // both windows run out while the reader holds the two full sections
+      wait_ns(1200.0 + 4095 * period_ns + 1000.0);
+      tready_mode = 0;
+      wait_emitted(second, 20000);
+      wait_quiet(100, 20000);
+      expect_partners(head, 4'(1 << round));
+      expect_partners(second, 4'(1 << round));
+      head_position = emitted_index(head);
+      second_position = emitted_index(second);
+      if (head_position >= 0 && second_position >= 0) begin
+        gap = emitted_times[second_position] - emitted_times[head_position];
+        if (gap < 0.0 || gap > 200.0)
+          fail($sformatf("section %s left %0.1f ns after %s, although its window had run in the queue",
+                         key_text(second), gap, key_text(head)));
+        $display("expiry probe on lane %0d: the second section followed the head after %0.1f ns", round, gap);
+      end
+    end
+    write_register(0, REG_LATE_WINDOW, LATE_WINDOW_RESET);
+  endtask
+
+  // five sections on every lane, each followed by a late one-PRB section, take all 256 slots while the output is
+  // blocked. they are then read at about one PRB in 60 cycles while late one-PRB sections keep arriving, so the write
+  // pointer meets the oldest unread PRB at nearly every slot. none of those PRBs may be overwritten. the second
+  // round starts at another slot, so that it meets the slots that the first one read while blocked.
+  task automatic collision_probe(int frame, int first_index);
+    section_key_t keys [5];
+    section_key_t late;
+    pcs_words_t stream;
+    pcs_words_t words;
+    realtime start;
+    late = make_key(frame - 1, first_index, eaxc_all, stream_prb);
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 5; index++)
+        keys[index] = make_key(frame, first_index + 5 * round + index, eaxc_all, stream_prb);
+      tready_mode = 1;
+      start = $realtime + 20.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        stream.delete();
+        foreach (keys[index]) begin
+          words = section_words(lane, keys[index], index == 4 ? 40 : 53);
+          foreach (words[word])
+            stream.push_back(words[word]);
+          words = section_words(lane, late, 1);
+          foreach (words[word])
+            stream.push_back(words[word]);
+        end
+        for (int index = 0; index < 600; index++) begin
+          words = section_words(lane, late, 1);
+          foreach (words[word])
+            stream.push_back(words[word]);
+        end
+        schedule_words(lane, start, stream);
+      end
+
+      wait_ns(3000.0);
+      tready_mode = 2;
+      tready_low_percent = 97;
+      while (!lanes_idle())
+        wait_ns(100.0);
+      tready_mode = 0;
+      wait_emitted(keys[4], 20000);
+      wait_quiet(100, 20000);
+      foreach (keys[index])
+        expect_partners(keys[index], 4'hF);
+    end
+    $display("collision probe: twice 252 PRBs a lane read slowly under late sections were combined intact");
   endtask
 
   // full lane rate with one lost partner frame and a lane lagging by 1.8 us and by 1.95 us
@@ -2627,6 +2825,7 @@ module guava_ulc_tb;
     realtime base;
     pcs_words_t words;
     pcs_words_t stream;
+    watchdog_ns = 100000.0;
     own_start(60.0);
     frame = random_range(0, 255);
     st_time = {8'(frame + 1), 16'h0};
@@ -2679,7 +2878,8 @@ module guava_ulc_tb;
       first += count;
     end
     slot_probe(frame, first + 10);
-    order_probe(frame, first + 20);
+    carry_probe(frame, first + 20, 520);
+    order_probe(frame, first + 600);
   endtask
 
   initial begin : watchdog

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build/runs"
 
 rtl=$(jq -r '.files[]' design.json)

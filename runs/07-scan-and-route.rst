@@ -1,0 +1,90 @@
+Run 07: scan chains, clock tree, routing and the first whole sign-off run
+========================================================================
+
+Run 07 took the placement of run 05 (commit 262ff7a RTL, 20,529 scan flops) through scan stitching, the clock tree, global and detailed routing, filler, GDS and a whole ``signoff run`` in both modes. The stages after placement are those of ``flow/`` at the commit that records this run, with two exceptions noted below.
+
+Scan stitching
+--------------
+
+The first stitching (07a) ordered each chain by location alone, with eight upright strips for ``core_clk``. The chains were short (35 mm between flops in all), but neighbours often sat on different gated clock branches, up to 100 ps apart. After the tree, hold repair found 11,426 violating endpoints, almost all at ``SI`` pins, and its 445 buffers went in ahead of shared buffers, so that they also slowed functional paths (a ``HB4xp67`` of 91 ps on ``g_lane[3].u_parser.frame_id[1]``, which fed a tag-queue path of -76 ps). The stitching was changed to keep each clock branch together (07b), and hold repair now runs a second time with ``scan_en`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree
+     - 07a, by location
+     - 07b, by clock branch
+   * - wire between chained flops (mm)
+     - 35.3
+     - 86.7
+   * - branch changes along the chains
+     - not counted
+     - 300
+   * - hold violators before repair
+     - 11,426
+     - 1,739
+   * - hold buffers
+     - 445
+     - 9
+   * - hold WNS at FF (ps)
+     - -32.6 (116 endpoints)
+     - +1.6
+   * - setup WNS at SS (ps)
+     - -83.9
+     - -88.2
+   * - setup TNS at SS (ps)
+     - -54,059
+     - -70,381
+   * - cells
+     - 131,509
+     - 122,344
+   * - stage time (s)
+     - 3,626 at 8 threads
+     - 2,343 at 6 threads
+
+Run 07 continued with 07b. Setup TNS after the tree is over twenty times that of run 06 (-3,254 ps), which had the same tree settings and no chains. The extra load of the chains on every ``QN`` output is one likely cause, and was not isolated in this run.
+
+Global routing
+--------------
+
+Global routing stopped once more with GRT-0229 at gcell (208, 110), beside a ``BUFx24`` that ``repair_clock_nets`` had put on a long ``core_clk`` wire. For this run that one cell was swapped for a ``BUFx16f`` on the tree's database by a one-off script, and ``flow/cts.tcl`` now bars ``BUFx24`` from that repair. Global routing then finished with no overflow in 373 s. It ran with ``GRT_REPAIR=0``, since the electrical repair on global-route parasitics had run for over 25 minutes without an end in 07a; the repair step in ``flow/global_route.tcl`` now holds only setup and hold repair.
+
+.. code-block:: text
+
+   setup at corner slow
+   group          WNS (ps)     TNS (ps)   failing
+   core_clk        -160.98    -212397.2      3961
+   rx_clk0         1218.36          0.0         0
+
+   hold at corner fast
+   core_clk         -17.25        -71.0        16
+
+The worst setup paths run from ``u_combine.seen_differences`` through a select of 170 loads, buffered in three stages (199 ps in the last), to ``u_combine.out_prb``, whose branch is clocked 100 ps ahead of the launching one. Next come the tag-queue entries (``entry_tag``, -89 to -114 ps), the counters' ``high_count`` carry and the merge clock gate enable.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 8 threads from 17:27. Its first attempt stopped at once, since ``detailed_route`` no longer takes the layer options (DRT-0509), and ``flow/detail_route.tcl`` now relies on ``set_routing_layers``. The router's memory reached 44 GB of the machine's 48 GB in its first pass, so every other job was stopped while it ran. Its passes were slow and converged slowly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time (min)
+     - Violations after it
+   * - 0
+     - 44
+     - 42,419
+   * - 1
+     - about 60
+     - 6,707
+   * - 2
+     - 36
+     - 4,769
+
+The causes of the remaining violations were not read before this record was written, because the router writes its report only every fifth pass. A flat block of this size needs the router's memory and time planned for: the run after this one should route with the specification's grid, which gives M5 more straps, and judge congestion by layer at global route before it starts.
+
+What was not done
+-----------------
+
+Global-route repair, a hold repair on the routed database, filler, the GDS and the whole ``signoff run`` in both modes were not reached in this run. The shift simulation ran on the stitched netlist and on the tree's netlist, not on a routed one. The figures above are from the flow's own reports, with placement or global-route parasitics.

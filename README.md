@@ -8,22 +8,27 @@ Placed design of run 05 (`runs/05-tree-and-global-route.rst`), drawn by `scripts
 
 ## Status
 
-The design is not signed off. Run 05 took it through clock tree synthesis and global routing, with no overflow, and no run has reached detailed routing or GDS. `signoff` has judged `lock`, `design`, `bench` and `mutants` on the RTL, and `--early` on the placed database.
+The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree and global routing with no overflow, and into detailed routing. No whole `signoff run` has been made yet. `signoff` has judged `lock`, `design`, `bench`, `mutants` and `coverage` on the RTL, `crossings` on the stitched database, and `--early` on the placed database.
 
 Closed:
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24.
+- Coverage over the twelve runs: 99.2% of lines and 98.0% of branches, against 90% (`signoff run --only coverage`, bench before its last collision round).
+- Scan: twelve chains stitched by clock branch after placement (`flow/stitch.tcl`), and the shift simulation through every chain (`make scan-sim`) passes on the stitched netlist and fails on two planted faults (`make scan-sim-bad`).
+- `crossings` passes 10 of 10 items on the stitched database, with an entry for every scheme in `signoff/guava_ulc.toml`.
 - `signoff run --early` on the placed database passes lock, placement, constrained, exceptions and sdc in both modes.
 - The Murphi models of the merge ordering (`make model`), whose findings are in the specification and the review table.
 - The floorplan check, the four-state simulation, the SLVT share and the Gray bus report (the last from placement estimates).
 
 Open, each listed in `signoff/pending`:
-- `mutants`: 21 of 30 caught over all modules, against 85%.
+- `mutants`: 25 of 30 caught over all modules with the new probes (83.3%, against 85%), and 17 of 20 in control logic. A count with the bench's second collision round did not finish, and the survivors are listed in `doc/verification.rst`.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (`runs/00-first-synthesis.rst`), and 4 tags carry less lane skew than the plan's 1.95 us.
-- Timing after the tree: `core_clk` setup -80.7 ps after the tree and -109.7 ps with global-route parasitics, with the worst paths at clock gate enables and in the combine's exponent select. Hold at the fast corner is -7.3 ps at global route.
-- The `core_clk` tree: 464 ps of insertion delay and 106 ps of skew against 350 ps and 80 ps. The lane trees meet both.
-- Not run: detailed routing, GDS, power, IR drop, DRC, LVS, the Gray bus figures from extracted parasitics, the scan chains and their shift simulation, coverage and gate-level simulation. The power grid's strap pitches are chosen, and not yet derived from the workload's power against stated bump positions.
+- Timing: `core_clk` setup is -88.2 ps after the tree and -161.0 ps on global-route parasitics, which run 07 did not repair. The worst paths are the combine's exponent select, whose capture branch is clocked 100 ps ahead of its launch, the tag-queue entries, the counters' carry and the merge clock gate enable. Hold at FF is -17.3 ps on 16 endpoints at global route.
+- The `core_clk` tree: 398 ps of mean insertion delay after the tree of run 07, against 350 ps. The lane trees meet both targets.
+- Static IR drop: the grid that run 07 used reads about 2.7% on VDD by the project's estimate against 2%. The specification's grid (denser M5, M8 and M9 straps) reads 1.25% and is not yet in a routed run.
+- Not run: a whole `signoff run`, GDS, power, IR drop, DRC, LVS, the Gray bus figures from extracted parasitics, the shift simulation on a routed netlist and gate-level simulation.
+- RTL freeze is not declared.
 
-The figures below come from commit 262ff7a, run 05 of `runs/index.rst` and the bench on that commit's RTL.
+The figures below come from run 07 and the bench of the commit that last changed this README.
 
 ## Targets
 
@@ -33,18 +38,22 @@ The figures below come from commit 262ff7a, run 05 of `runs/index.rst` and the b
 | Latency, last partner's /T/ to first PRB byte | 24 core cycles | 24 | bench `workload` and `lane_reset` |
 | Elastic buffer peak fill at distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
 | `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -5.3 ps | run 05 |
-| `core_clk` setup after the tree, at global route | 0 ps | -80.7 ps, -109.7 ps | run 05 |
-| Hold at FF, global route | 0 ps | -7.3 ps | run 05 |
-| `rx_clkN` setup | 0 ps | more than +1,200 ps | run 05 |
-| Global route overflow | 0 | 0 | run 05 |
-| Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 464 ps, 106 ps | run 05, `scripts/clock_tree_report.tcl` |
+| `core_clk` setup after the tree | 0 ps | -88.2 ps | run 07 |
+| `core_clk` setup at global route, before repair | 0 ps | -161.0 ps | run 07 |
+| Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
+| `rx_clkN` setup | 0 ps | more than +1,170 ps | run 07 |
+| Global route overflow | 0 | 0 | run 07 |
+| Detailed route violations | 0 | 4,749 during the third pass, routing not finished | run 07 |
+| Mean insertion delay, `core_clk` | 350 ps | 397.6 ps | run 07, after the tree |
 | Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 188 ps, 29 ps at worst | run 05 |
 | Starting utilization | 52% | 51.87% | run 05 floorplan |
 | Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |
-| SLVT share | at most 25% | 6.87% at placement, 7.4% after the tree | run 05, `scripts/slvt_share.tcl` |
+| SLVT share | at most 25% | 8.1% after the tree | run 07, `flow/timing_report.tcl` |
 | Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 22.5 ps, 116.8 ps (placement estimate) | run 05, `scripts/gray_bus_report.tcl` |
-| Static IR drop | 2% per rail | not run | |
-| Mutants caught | 85% of 30 | 70% | `signoff run --only mutants` |
+| Static IR drop | 2% per rail | 2.68% on VDD estimated for run 07's grid, 1.25% for the specified grid | estimate on the global-route database, `doc/spec.rst` |
+| Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the stitched netlist |
+| Mutants caught | 85% of 30 | 83.3% | `signoff run --only mutants` |
+| Line and branch coverage | 90% | 99.2%, 98.0% | `signoff run --only coverage` |
 
 ## Layout of the repository
 
@@ -75,5 +84,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make model` | the Murphi models of the merge ordering (outside CI) |
 | `make place` | synthesis, scan flop swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make floorcheck` | the floorplan and scan check on the placed database |
+| `make stitch`, `make cts`, `make global_route`, `make route`, `make finish`, `make gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing with repair, detailed routing, filler and final database, GDS |
+| `make signoff` | the whole flow to GDS, then `signoff run` in every mode, the own checks and the shift simulation, with the time of each stage |
+| `make own-checks`, `make scan-sim` | the project's own measurements (`doc/own_checks.rst`) |
 
 `build/` holds every generated file. The test command of CI is `make ci`, which `.ci/run` calls.

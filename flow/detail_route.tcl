@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 
 read_db $out/global_route.odb
+set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl
 set_propagated_clock [all_clocks]

@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/timing_report.tcl
 
 read_db $out/route.odb
+set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl
 set_propagated_clock [all_clocks]

@@ -139,3 +139,15 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "rx*_rst_n"]
 reason = "test_mode bypasses every reset_sync, and the tester holds the resets steady while the chains shift (Design specification, Clock-domain crossings)"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["st_time[0]", "st_time[1]", "st_time[2]", "st_time[3]", "st_time[4]", "st_time[5]", "st_time[6]", "st_time[7]",
+  "st_time[8]", "st_time[9]", "st_time[10]", "st_time[11]", "st_time[12]", "st_time[13]", "st_time[14]", "st_time[15]"]
+reason = "only the frameId field of the symbol time (bits 23:16) is read, for the range check and the forgetting of old keys (Interface specification, ordering rules)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]"]
+reason = "every packet ends with at least four bytes in its last beat, since data packets are two header beats and whole PRBs of 28 bytes and every answer length leaves four or more, so bytes 0 to 3 are always valid"

@@ -53,7 +53,7 @@ $(eval $(call flow_digest,finish,$(FLOW_DIR)/route.odb flow/finish.tcl $(FLOW_CO
 $(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))
 
 $(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt &: $(FLOW_DIR)/synth.md5
-	RTL_FILES="$(FLOW_RTL)" SYNTH_CLOCK_PS=941 $(FLOW_TIME) -o $(FLOW_DIR)/synth.time \
+	RTL_FILES="$(FLOW_RTL)" $(FLOW_TIME) -o $(FLOW_DIR)/synth.time \
 	  yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.md5

@@ -2,7 +2,6 @@ yosys -import
 
 set out $::env(FLOW_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set clock_ps $::env(SYNTH_CLOCK_PS)
 
 # libraries at the slow corner
 set logic_libs {}
@@ -62,6 +61,9 @@ set liberty_args {}
 foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
+# The mapping aims 90 ps inside the 941 ps period, for the setup uncertainty (30 ps), the flops' setup
+# time and the skew between gated branches, which otherwise take the slack that the mapping leaves.
+set clock_ps 850
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use -constr $abc_constr -D $clock_ps
 
 splitnets

@@ -28,7 +28,11 @@ module counter_bank #(
   logic [INDEX_BITS-1:0] selected;
   logic [HIGH_BITS-1:0] selected_high;
   logic selected_carry;
-  logic [HIGH_BITS-1:0] service_sum;
+  logic update_valid;
+  logic [INDEX_BITS-1:0] update_index;
+  logic [HIGH_BITS-1:0] update_high;
+  logic update_carry;
+  logic [HIGH_BITS-1:0] update_sum;
   logic [COUNTERS-1:0] lost;
 
   // carry service
@@ -42,7 +46,23 @@ module counter_bank #(
   assign selected = read ? read_index : service_index;
   assign selected_high = cleared[selected] ? '0 : high[selected];
   assign selected_carry = carry[selected];
-  assign service_sum = selected_high + HIGH_BITS'(selected_carry);
+
+  // the visited high part is registered and written back a cycle later, so that the
+  // selection and the incrementer take a cycle each
+  always_ff @(posedge clk) begin
+    if (rst)
+      update_valid <= 1'b0;
+    else
+      update_valid <= !read & (selected_carry | cleared[selected]);
+  end
+
+  always_ff @(posedge clk) begin
+    update_index <= service_index;
+    update_high <= selected_high;
+    update_carry <= selected_carry;
+  end
+
+  assign update_sum = update_high + HIGH_BITS'(update_carry);
 
   // counters
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -78,13 +98,13 @@ module counter_bank #(
     // the high part has no reset and reads as zero until its next visit
     clock_gate u_high_gate (
       .clk(clk),
-      .enable(service & (carry[i] | cleared[i])),
+      .enable(update_valid & (update_index == INDEX_BITS'(i))),
       .test_enable(test_enable),
       .gated_clk(high_clock)
     );
 
     always_ff @(posedge high_clock) begin
-      high_count <= service_sum;
+      high_count <= update_sum;
     end
 
     assign high[i] = high_count;
@@ -107,13 +127,17 @@ module counter_bank #(
       assert (lost == '0);
   end
 
-  // read port, value in the next cycle
+  // read port, value in the next cycle; a read right after the visit of its counter takes the
+  // high part that is being written back, unless a clear came in the cycle of the visit
   logic [HIGH_BITS-1:0] read_high;
   logic read_carry;
   logic [LOW_BITS-1:0] read_low;
 
   always_ff @(posedge clk) begin
-    read_high <= selected_high;
+    if (update_valid & (update_index == read_index) & !cleared[read_index])
+      read_high <= update_sum;
+    else
+      read_high <= selected_high;
     read_carry <= selected_carry;
     read_low <= low[read_index];
   end

@@ -61,6 +61,7 @@ module merge
   logic [LANES-1:0] candidate;
   logic [LANES-1:0] partner;
   logic [LANES-1:0] head_late;
+  logic [LANES-1:0][LANES-1:0] head_reached;
   tag_t candidate_tag;
 
   always_comb begin
@@ -99,6 +100,12 @@ module merge
       head_late[i] = head_valid[i] & last_key_valid & !key_less(last_key, head_tag[i].key);
     end
 
+    // progress of each lane against every other head, so that the decide cone needs no key compare
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++)
+        head_reached[i][j] = (j != i) & progress_valid[i] & !key_less(progress_key[i], head_tag[j].key);
+    end
+
     candidate_tag = '0;
     for (int i = 0; i < LANES; i++) begin
       if (candidate[i])
@@ -119,8 +126,7 @@ module merge
   logic [LANES-1:0] sample_no_tags;
   logic [LANES-1:0] sample_below_cut;
   logic [LANES-1:0] sample_below_head_cut;
-  logic [LANES-1:0] sample_progress_valid;
-  key_t [LANES-1:0] sample_progress_key;
+  logic [LANES-1:0][LANES-1:0] sample_reached;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,7 +139,7 @@ module merge
       sample_no_tags <= '0;
       sample_below_cut <= '0;
       sample_below_head_cut <= '0;
-      sample_progress_valid <= '0;
+      sample_reached <= '0;
     end else begin
       sample_valid <= |candidate;
       sample_candidate <= candidate;
@@ -146,14 +152,13 @@ module merge
         sample_below_cut[i] <= free_slots[i] < 9'(CUT_SLOTS);
         sample_below_head_cut[i] <= free_slots[i] < 9'(CUT_SLOTS_HEAD);
       end
-      sample_progress_valid <= progress_valid;
+      sample_reached <= head_reached;
     end
   end
 
   always_ff @(posedge clk) begin
     sample_tag <= candidate_tag;
     sample_same_fields <= same_fields;
-    sample_progress_key <= progress_key;
     for (int i = 0; i < LANES; i++)
       sample_first_slot[i] <= head_tag[i].first_slot;
   end
@@ -182,7 +187,7 @@ module merge
     for (int i = 0; i < LANES; i++) begin
       logic agrees;
 
-      progress_reached[i] = sample_progress_valid[i] & !key_less(sample_progress_key[i], sample_tag.key);
+      progress_reached[i] = |(sample_reached[i] & sample_candidate);
       waiting[i] = sample_active[i] & lane_mask[i] & !sample_partner[i] & !progress_reached[i];
       // a partner's slots start to free on emission, so it is held to the lower threshold
       cut_lane[i] = sample_active[i] & (sample_no_tags[i] | (sample_partner[i] ? sample_below_head_cut[i] : sample_below_cut[i]));

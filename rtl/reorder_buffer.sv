@@ -281,6 +281,7 @@ module reorder_buffer
     .rst(rst),
     .test_enable(test_enable),
     .window(window),
+    .insert_request(commit),
     .insert_valid(insert),
     .insert_tag(commit_tag),
     .pop_valid(pop_valid),

@@ -8,6 +8,7 @@ module tag_queue
   input  logic test_enable,
   input  logic [11:0] window,
 
+  input  logic insert_request,
   input  logic insert_valid,
   input  tag_t insert_tag,
 
@@ -106,7 +107,9 @@ module tag_queue
     tag_t entry_view;
 
     assign above_valid = (j + 1 < DEPTH) ? valid[ABOVE] : 1'b0;
-    assign entry_enable = (source[j] != KEEP) | rst;
+    // the gate opens on every request and on a pop at or below the entry, so that no key compare
+    // reaches its enable, and a kept entry loads its own tag
+    assign entry_enable = insert_request | removed_at_or_below[j] | rst;
 
     clock_gate u_entry_gate (
       .clk(clk),
@@ -115,9 +118,9 @@ module tag_queue
       .gated_clk(entry_clk)
     );
 
-    // a kept entry has its clock stopped, so the tag needs no feedback path
     always_ff @(posedge entry_clk) begin
       case (source[j])
+        KEEP: entry_tag <= entry_tag;
         FROM_ABOVE: entry_tag <= tags[ABOVE];
         FROM_BELOW: entry_tag <= tags[BELOW];
         default: entry_tag <= insert_tag;

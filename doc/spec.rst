@@ -278,7 +278,7 @@ Shift paths are repaired for hold after the clock tree and again at global routi
 Floorplan
 ---------
 
-The die is a rectangle whose height is 1.4 times its width, with a core 1.08 um inside each edge. Its size follows from the netlist that enters placement, scan flops included and repair buffers not yet added: the standard cells take 17,216 um2 and the eight macros 11,236 um2, so 52% utilization needs a core of 54,715 um2. The floorplan script steps the die in units of 25 placement sites by 7 rows, which keeps the ratio exactly, and takes the step nearest 52%: a die of 199.8 by 279.72 um at 51.9%. The outline is fixed at RTL freeze.
+The die is a rectangle whose height is 1.4 times its width, with a core 1.08 um inside each edge. Its size follows from the netlist that enters placement, scan flops included and repair buffers not yet added: the standard cells take 17,484 um2 and the eight macros 11,236 um2, so 52% utilization needs a core of 55,231 um2. The floorplan script steps the die in units of 25 placement sites by 7 rows, which keeps the ratio exactly, and takes the step nearest 52%: a die of 201.15 by 281.61 um at 51.65%. Runs 00 to 07, on the RTL before the clock-gate enable changes, had 17,216 um2 of cells and a die of 199.8 by 279.72 um at 51.9%. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

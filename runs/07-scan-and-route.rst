@@ -64,7 +64,7 @@ The worst setup paths run from ``u_combine.seen_differences`` through a select o
 Detailed routing
 ----------------
 
-Detailed routing ran on 8 threads from 17:27. Its first attempt stopped at once, since ``detailed_route`` no longer takes the layer options (DRT-0509), and ``flow/detail_route.tcl`` now relies on ``set_routing_layers``. The router's memory reached 44 GB of the machine's 48 GB in its first pass, so every other job was stopped while it ran. Its passes were slow and converged slowly.
+Detailed routing ran on 8 threads from 17:27. Its first attempt stopped at once, since ``detailed_route`` no longer takes the layer options (DRT-0509), and ``flow/detail_route.tcl`` now relies on ``set_routing_layers``. The router needed 44.5 GB at its peak, of the machine's 48 GB, so every other job was held back while it ran. It finished with no violation after 2 hours 43 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +79,34 @@ Detailed routing ran on 8 threads from 17:27. Its first attempt stopped at once,
      - about 60
      - 6,707
    * - 2
-     - 36
+     - 40
      - 4,769
+   * - 3
+     - 23
+     - 155
+   * - 4 and after
+     - 3
+     - 0
 
-The causes of the remaining violations were not read before this record was written, because the router writes its report only every fifth pass. A flat block of this size needs the router's memory and time planned for: the run after this one should route with the specification's grid, which gives M5 more straps, and judge congestion by layer at global route before it starts.
+Finish and GDS
+--------------
+
+``flow/finish.tcl`` added decap and filler cells of both threshold voltages, found every signal net routed, wrote the final database, DEF and netlist, and extracted parasitics with the platform's rules (456 s, 5.3 GB). ``flow/gds.py`` merged the libraries' layouts into ``final.gds`` in 17 s. The macro stays an empty cell, since the platform has no layout for it. Timing on the extracted parasitics, with the budgets counted from the tree's mean arrival:
+
+.. code-block:: text
+
+   setup at corner slow
+   group          WNS (ps)     TNS (ps)   failing
+   core_clk        -211.32    -202544.1      3686
+   rx_clk0         1224.37          0.0         0
+   hold at corner fast
+   core_clk         -23.44        -79.0        19
+
+The worst path now runs from ``g_lane[3].u_parser.state`` through a select of 125 and then 94 loads, whose ``BUFx6f`` takes 291 ps with a 198 ps slew, into the aligner's ``units``. No repair ran after the tree in this run, so such nets were left as placement repair had buffered them. The mean insertion delay of ``core_clk`` is 359.8 ps with extracted parasitics.
+
+The whole sign-off run of this database is recorded in its own section below once it ends.
 
 What was not done
 -----------------
 
-Global-route repair, a hold repair on the routed database, filler, the GDS and the whole ``signoff run`` in both modes were not reached in this run. The shift simulation ran on the stitched netlist and on the tree's netlist, not on a routed one. The figures above are from the flow's own reports, with placement or global-route parasitics.
+Global-route repair and a hold repair on the routed database were not run. The shift simulation ran on the stitched netlist and on the tree's netlist, not on the routed one. Run 07 used the grid with M5 straps at 5.4 um and M8 and M9 straps 1.6 um wide at 21.6 um, which the project's estimate puts at 2.68% of drop on VDD.

@@ -79,11 +79,11 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not measured
      - not measured
    * - :doc:`07-scan-and-route`
-     - scan chains, clock tree, global route; detailed route in progress
-     - -161.0
-     - -212,397
-     - -17.3
+     - routed, filled, GDS (no repair after the tree)
+     - -211.3
+     - -202,544
+     - -23.4
      - 0
-     - 4,769 after the third pass
+     - 0
      - 18,480
      - 122,344

@@ -2,13 +2,13 @@
 
 guava-ulc is the O-RAN fronthaul uplink combiner of a DAS hub. It takes four 25GBASE-R lanes from the remote units, each on its own recovered 390.625 MHz clock, checks and unpacks the block-floating-point PRBs of their U-plane sections, waits for the same section on the partner lanes, and sends the gain-weighted sum, recompressed, as O-RAN packets on a 128-bit AXI4-Stream at 1.0625 GHz. It is one flat ASAP7 block, `guava_ulc`, with eight `fakeram_256x128` macros.
 
-![placed design](doc/figures/place.png)
+![routed design](doc/figures/route.png)
 
-Placed design of run 05 (`runs/05-tree-and-global-route.rst`), drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py`: macros grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, gates without a unit name light grey, and the PLL keep-out outlined at the north-east corner.
+Routed and filled design of run 07 (`runs/07-scan-and-route.rst`), drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from `build/flow/final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 05 is in `doc/figures/place.png`.
 
 ## Status
 
-The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree and global routing with no overflow, and into detailed routing. No whole `signoff run` has been made yet. `signoff` has judged `lock`, `design`, `bench`, `mutants` and `coverage` on the RTL, `crossings` on the stitched database, and `--early` on the placed database.
+The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree, global routing with no overflow, detailed routing with no violation, filler and GDS, with the flow scripts of commit 95b54ff. A whole `signoff run` of that database in both modes was started at that commit and had not ended when this README was written. The RTL has changed since (commit 6290438, clock-gate enable and counter paths), and its own run 08 had reached placement.
 
 Closed:
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24.
@@ -22,13 +22,13 @@ Closed:
 Open, each listed in `signoff/pending`:
 - `mutants`: 25 of 30 caught over all modules with the new probes (83.3%, against 85%), and 17 of 20 in control logic. A count with the bench's second collision round did not finish, and the survivors are listed in `doc/verification.rst`.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (`runs/00-first-synthesis.rst`), and 4 tags carry less lane skew than the plan's 1.95 us.
-- Timing: `core_clk` setup is -88.2 ps after the tree and -161.0 ps on global-route parasitics, which run 07 did not repair. The worst paths are the combine's exponent select, whose capture branch is clocked 100 ps ahead of its launch, the tag-queue entries, the counters' carry and the merge clock gate enable. Hold at FF is -17.3 ps on 16 endpoints at global route.
-- The `core_clk` tree: 398 ps of mean insertion delay after the tree of run 07, against 350 ps. The lane trees meet both targets.
+- Timing: `core_clk` setup is -88.2 ps after the tree, -161.0 ps on global-route parasitics and -211.3 ps on the routed design's extracted parasitics, with hold -23.4 ps on 19 endpoints, by the flow's own reports; run 07 ran no repair after the tree. The worst paths are high-fanout selects left unrepaired (the parsers' aligner, the combine's exponent select), the tag-queue entries, the counters' carry and the merge clock gate enable.
+- The `core_clk` tree: 359.8 ps of mean insertion delay on the routed design of run 07, against 350 ps. The lane trees meet both targets.
 - Static IR drop: the grid that run 07 used reads about 2.7% on VDD by the project's estimate against 2%. The specification's grid (denser M5, M8 and M9 straps) reads 1.25% and is not yet in a routed run.
-- Not run: a whole `signoff run`, GDS, power, IR drop, DRC, LVS, the Gray bus figures from extracted parasitics, the shift simulation on a routed netlist and gate-level simulation.
-- RTL freeze is not declared.
+- Not finished: the whole `signoff run` of run 07, which gives power, IR drop, DRC, LVS, gate-level simulation and the sign-off timing. Its first checks failed `structure` on 16 unread `st_time` bits and 4 constant `m_axis_tkeep` bits, which are by design and are now listed under `[[allow]]`. Not run: the Gray bus figures and the shift simulation on the routed netlist.
+- RTL freeze is not declared: the RTL changes of commit 6290438 have not yet been through the tree and routing.
 
-The figures below come from run 07 and the bench of the commit that last changed this README.
+The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commit 262ff7a) and the bench of commit 6290438.
 
 ## Targets
 
@@ -40,11 +40,12 @@ The figures below come from run 07 and the bench of the commit that last changed
 | `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -5.3 ps | run 05 |
 | `core_clk` setup after the tree | 0 ps | -88.2 ps | run 07 |
 | `core_clk` setup at global route, before repair | 0 ps | -161.0 ps | run 07 |
+| `core_clk` setup and hold, routed, extracted | 0 ps | -211.3 ps, -23.4 ps | run 07, `flow/finish.tcl` |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
 | `rx_clkN` setup | 0 ps | more than +1,170 ps | run 07 |
 | Global route overflow | 0 | 0 | run 07 |
-| Detailed route violations | 0 | 4,749 during the third pass, routing not finished | run 07 |
-| Mean insertion delay, `core_clk` | 350 ps | 397.6 ps | run 07, after the tree |
+| Detailed route violations | 0 | 0, after 2 h 43 min at 44.5 GB | run 07 |
+| Mean insertion delay, `core_clk` | 350 ps | 359.8 ps | run 07, routed |
 | Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 188 ps, 29 ps at worst | run 05 |
 | Starting utilization | 52% | 51.87% | run 05 floorplan |
 | Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |

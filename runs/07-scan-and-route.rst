@@ -106,7 +106,12 @@ The worst path now runs from ``g_lane[3].u_parser.state`` through a select of 12
 
 The whole sign-off run of this database is recorded in its own section below once it ends.
 
+Own checks on the routed design
+-------------------------------
+
+The own checks ran on ``final.odb`` with the SPEF files that the sign-off run extracted at SS and FF. The Gray pointer buses pass on every lane, with the widest spread 83.7 ps on lane 3's read pointer at SS (``excerpts/07-gray-buses.txt``). The SLVT share is 8.14%. The shift simulation moved its pattern through all 12 chains of ``final.v`` in 641 s (``excerpts/07-scan-shift.txt``). The clock tree report failed at first on every dummy load that the tree builder adds, whose output drives nothing and so carries no parasitics, and it now leaves such nets out. Run again, it finds the ``core_clk`` tree at 359.8 ps of insertion delay and 94.3 ps of register skew, over both targets, and the lane trees within them (``excerpts/07-clock-trees.txt``).
+
 What was not done
 -----------------
 
-Global-route repair and a hold repair on the routed database were not run. The shift simulation ran on the stitched netlist and on the tree's netlist, not on the routed one. Run 07 used the grid with M5 straps at 5.4 um and M8 and M9 straps 1.6 um wide at 21.6 um, which the project's estimate puts at 2.68% of drop on VDD.
+Global-route repair and a hold repair on the routed database were not run. Run 07 used the grid with M5 straps at 5.4 um and M8 and M9 straps 1.6 um wide at 21.6 um, which the project's estimate puts at 2.68% of drop on VDD.

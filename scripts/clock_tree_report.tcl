@@ -125,6 +125,9 @@ foreach scene [expr {$estimate ? {{}} : {slow fast}}] {
   foreach line [split [utl::redirectStringEnd] \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # the outputs of the tree builder's dummy loads drive nothing, so they carry no parasitics
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1 && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
     set message "the clock net driven by $name has no parasitics"
     if {($name in $roots || ([llength $pin] == 1 && [sta::is_clock $pin])) && $message ni $failures} {
       lappend failures $message

@@ -17,15 +17,17 @@ Closed:
 - `crossings` passes 10 of 10 items on the stitched database, with an entry for every scheme in `signoff/guava_ulc.toml`.
 - `signoff run --early` on the placed database passes lock, placement, constrained, exceptions and sdc in both modes.
 - The Murphi models of the merge ordering (`make model`), whose findings are in the specification and the review table.
-- The floorplan check, the four-state simulation, the SLVT share and the Gray bus report (the last from placement estimates).
+- The floorplan check, the four-state simulation and the SLVT share (8.1%).
+- The Gray pointer buses on the routed design of run 07, from the sign-off run's extracted parasitics at SS and FF: every bus within 100 ps of spread and 700 ps of delay (`runs/excerpts/07-gray-buses.txt`).
+- The shift simulation through all 12 chains on the routed netlist of run 07 (`runs/excerpts/07-scan-shift.txt`).
 
 Open, each listed in `signoff/pending`:
 - `mutants`: 25 of 30 caught over all modules with the new probes (83.3%, against 85%), and 17 of 20 in control logic. A count with the bench's second collision round did not finish, and the survivors are listed in `doc/verification.rst`.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (`runs/00-first-synthesis.rst`), and 4 tags carry less lane skew than the plan's 1.95 us.
 - Timing: `core_clk` setup is -88.2 ps after the tree, -161.0 ps on global-route parasitics and -211.3 ps on the routed design's extracted parasitics, with hold -23.4 ps on 19 endpoints, by the flow's own reports; run 07 ran no repair after the tree. The worst paths are high-fanout selects left unrepaired (the parsers' aligner, the combine's exponent select), the tag-queue entries, the counters' carry and the merge clock gate enable.
-- The `core_clk` tree: 359.8 ps of mean insertion delay on the routed design of run 07, against 350 ps. The lane trees meet both targets.
+- The `core_clk` tree: 359.8 ps of mean insertion delay and 94.3 ps of register skew on the routed design of run 07 with extracted parasitics, against 350 ps and 80 ps (`runs/excerpts/07-clock-trees.txt`). The lane trees meet both targets.
 - Static IR drop: the grid that run 07 used reads about 2.7% on VDD by the project's estimate against 2%. The specification's grid (denser M5, M8 and M9 straps) reads 1.25% and is not yet in a routed run.
-- Not finished: the whole `signoff run` of run 07, which gives power, IR drop, DRC, LVS, gate-level simulation and the sign-off timing. Its first checks failed `structure` on 16 unread `st_time` bits and 4 constant `m_axis_tkeep` bits, which are by design and are now listed under `[[allow]]`. Not run: the Gray bus figures and the shift simulation on the routed netlist.
+- Not finished: the whole `signoff run` of run 07, which gives power, IR drop, DRC, LVS, gate-level simulation and the sign-off timing. Its first checks failed `structure` on 16 unread `st_time` bits and 4 constant `m_axis_tkeep` bits, which are by design and are now listed under `[[allow]]`.
 - RTL freeze is not declared: the RTL changes of commit 6290438 have not yet been through the tree and routing.
 
 The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commit 262ff7a) and the bench of commit 6290438.
@@ -45,14 +47,14 @@ The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commi
 | `rx_clkN` setup | 0 ps | more than +1,170 ps | run 07 |
 | Global route overflow | 0 | 0 | run 07 |
 | Detailed route violations | 0 | 0, after 2 h 43 min at 44.5 GB | run 07 |
-| Mean insertion delay, `core_clk` | 350 ps | 359.8 ps | run 07, routed |
-| Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 188 ps, 29 ps at worst | run 05 |
+| Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 359.8 ps, 94.3 ps | run 07, routed, `scripts/clock_tree_report.tcl` |
+| Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 171.0 ps, 32.5 ps at worst | run 07, routed |
 | Starting utilization | 52% | 51.87% | run 05 floorplan |
 | Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |
 | SLVT share | at most 25% | 8.1% after the tree | run 07, `flow/timing_report.tcl` |
-| Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 22.5 ps, 116.8 ps (placement estimate) | run 05, `scripts/gray_bus_report.tcl` |
+| Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 83.7 ps, 186.6 ps | run 07, routed, `scripts/gray_bus_report.tcl` |
 | Static IR drop | 2% per rail | 2.68% on VDD estimated for run 07's grid, 1.25% for the specified grid | estimate on the global-route database, `doc/spec.rst` |
-| Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the stitched netlist |
+| Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the routed netlist of run 07 |
 | Mutants caught | 85% of 30 | 83.3% | `signoff run --only mutants` |
 | Line and branch coverage | 90% | 99.2%, 98.0% | `signoff run --only coverage` |
 

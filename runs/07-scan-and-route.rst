@@ -104,12 +104,55 @@ Finish and GDS
 
 The worst path now runs from ``g_lane[3].u_parser.state`` through a select of 125 and then 94 loads, whose ``BUFx6f`` takes 291 ps with a 198 ps slew, into the aligner's ``units``. No repair ran after the tree in this run, so such nets were left as placement repair had buffered them. The mean insertion delay of ``core_clk`` is 359.8 ps with extracted parasitics.
 
-The whole sign-off run of this database is recorded in its own section below once it ends.
 
 Own checks on the routed design
 -------------------------------
 
 The own checks ran on ``final.odb`` with the SPEF files that the sign-off run extracted at SS and FF. The Gray pointer buses pass on every lane, with the widest spread 83.7 ps on lane 3's read pointer at SS (``excerpts/07-gray-buses.txt``). The SLVT share is 8.14%. The shift simulation moved its pattern through all 12 chains of ``final.v`` in 641 s (``excerpts/07-scan-shift.txt``). The clock tree report failed at first on every dummy load that the tree builder adds, whose output drives nothing and so carries no parasitics, and it now leaves such nets out. Run again, it finds the ``core_clk`` tree at 359.8 ps of insertion delay and 94.3 ps of register skew, over both targets, and the lane trees within them (``excerpts/07-clock-trees.txt``).
+
+Sign-off run
+------------
+
+``signoff run signoff/guava_ulc.toml`` was started whole on this database at 20:34 from a checkout of commit 95b54ff, with ``-j 6``. Its DRC check splits the die into 112 windows, and after an hour 9 windows had ended, so the whole run could not end within the session. The layout and timing checks were therefore also run on their own (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,routing,macros,power,ir``, ``-j 4``), and ``coverage`` and ``mutants`` on the RTL and bench of commit 6290438. The results so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, size, placement, design, grid
+     - pass
+     -
+   * - crossings
+     - pass, 10 of 10
+     - the shift-mode entry is taken on its reason
+   * - equiv, lvs
+     - pass
+     - equiv compared with ``scan_en`` at 0
+   * - structure
+     - fail
+     - 16 unread ``st_time`` bits and 4 constant ``m_axis_tkeep`` bits, both by design, now under ``[[allow]]``
+   * - parasitics, corners
+     - pass
+     - one set of RC rules serves both corners
+   * - slack
+     - fail, 32 of 45 items
+     - setup -211.3 ps in ``func`` at SS on 3,686 endpoints; hold -29.1 ps at SS and -16.3 ps at FF on 3 to 16 endpoints; in ``shift`` setup -1,844 ps from ``rx2_rst_n`` and removal -208 ps from ``core_rst_n``
+   * - electrical
+     - fail, 6 of 13 items
+     - 1,673 pins over the 0.32 ns slew limit at SS, and six ``scan_in`` ports that meet a flop with no buffer
+   * - coverage
+     - pass
+     - 99.16% of lines, 98.0% of branches (commit 6290438)
+   * - mutants
+     - open
+     - 25 of 30 over all modules (83.3%), 18 of 20 in control logic (commit 6290438)
+   * - drc
+     - not finished
+     - 500 to 1,200 markers in each of the first 9 windows, mostly via enclosure rules on M3 to M8 (``V4.M5.AUX.2``, ``V7.M8.AUX.2``, ``V6.M7.AUX.2``), ``LIG.S.4-5`` and ``M4.S.5``
+
+The shift-mode setup miss is a constraint fault: ``constraints/shift.sdc`` bounds each lane reset into the core's first stage to 700 ps, as the functional constraints do, but in shift the reset ports also carry a 2,000 ps input delay, which the bound then includes. The ``scan_in`` ports lack buffers because the port buffers are inserted before the chains are stitched. The slew misses and most setup misses follow from the missing repair after the tree. The DRC markers were counted from the windows' reports and have not been traced to their source.
 
 What was not done
 -----------------

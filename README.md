@@ -8,13 +8,13 @@ Routed and filled design of run 07 (`runs/07-scan-and-route.rst`), drawn by `scr
 
 ## Status
 
-The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree, global routing with no overflow, detailed routing with no violation, filler and GDS, with the flow scripts of commit 95b54ff. A whole `signoff run` of that database in both modes was started at that commit and had not ended when this README was written. The RTL has changed since (commit 6290438, clock-gate enable and counter paths), and its own run 08 had reached placement.
+The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree, global routing with no overflow, detailed routing with no violation, filler and GDS, with the flow scripts of commit 95b54ff. A whole `signoff run` of that database in both modes was started, and its DRC check (112 windows, about 9 an hour) kept it from ending within the session. The other checks were run on their own: lock, size, placement, design, grid, crossings, equiv, lvs, parasitics and corners pass, and structure, slack and electrical fail, as listed below. The RTL has changed since (commit 6290438, clock-gate enable and counter paths), and its own run 08 had reached placement.
 
 Closed:
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24.
-- Coverage over the twelve runs: 99.2% of lines and 98.0% of branches, against 90% (`signoff run --only coverage`, bench before its last collision round).
+- Coverage over the twelve runs: 99.16% of lines and 98.0% of branches, against 90% (`signoff run --only coverage` on commit 6290438).
+- `equiv` and `lvs` pass on the routed design of run 07, and `crossings` passes 10 of 10 items.
 - Scan: twelve chains stitched by clock branch after placement (`flow/stitch.tcl`), and the shift simulation through every chain (`make scan-sim`) passes on the stitched netlist and fails on two planted faults (`make scan-sim-bad`).
-- `crossings` passes 10 of 10 items on the stitched database, with an entry for every scheme in `signoff/guava_ulc.toml`.
 - `signoff run --early` on the placed database passes lock, placement, constrained, exceptions and sdc in both modes.
 - The Murphi models of the merge ordering (`make model`), whose findings are in the specification and the review table.
 - The floorplan check, the four-state simulation and the SLVT share (8.1%).
@@ -22,12 +22,15 @@ Closed:
 - The shift simulation through all 12 chains on the routed netlist of run 07 (`runs/excerpts/07-scan-shift.txt`).
 
 Open, each listed in `signoff/pending`:
-- `mutants`: 25 of 30 caught over all modules with the new probes (83.3%, against 85%), and 17 of 20 in control logic. A count with the bench's second collision round did not finish, and the survivors are listed in `doc/verification.rst`.
+- `mutants`: 25 of 30 caught over all modules (83.3%, against 85%) and 18 of 20 in control logic, on commit 6290438 with the final bench. The survivors are listed in `doc/verification.rst`.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (`runs/00-first-synthesis.rst`), and 4 tags carry less lane skew than the plan's 1.95 us.
 - Timing: `core_clk` setup is -88.2 ps after the tree, -161.0 ps on global-route parasitics and -211.3 ps on the routed design's extracted parasitics, with hold -23.4 ps on 19 endpoints, by the flow's own reports; run 07 ran no repair after the tree. The worst paths are high-fanout selects left unrepaired (the parsers' aligner, the combine's exponent select), the tag-queue entries, the counters' carry and the merge clock gate enable.
 - The `core_clk` tree: 359.8 ps of mean insertion delay and 94.3 ps of register skew on the routed design of run 07 with extracted parasitics, against 350 ps and 80 ps (`runs/excerpts/07-clock-trees.txt`). The lane trees meet both targets.
 - Static IR drop: the grid that run 07 used reads about 2.7% on VDD by the project's estimate against 2%. The specification's grid (denser M5, M8 and M9 straps) reads 1.25% and is not yet in a routed run.
-- Not finished: the whole `signoff run` of run 07, which gives power, IR drop, DRC, LVS, gate-level simulation and the sign-off timing. Its first checks failed `structure` on 16 unread `st_time` bits and 4 constant `m_axis_tkeep` bits, which are by design and are now listed under `[[allow]]`.
+- Sign-off `slack` on run 07: `func` setup -211.3 ps at SS on 3,686 endpoints and hold -29.1 ps on 3; in `shift`, setup -1,844 ps from the lane resets, a fault of `constraints/shift.sdc` whose 700 ps bound includes the ports' 2,000 ps input delay, and removal -208 ps from `core_rst_n`.
+- Sign-off `electrical` on run 07: 1,673 pins over the 0.32 ns slew limit, and six `scan_in` ports with no buffer, because the port buffers go in before the chains are stitched.
+- `drc` on run 07: 500 to 1,200 markers in each of the first 9 of 112 windows, mostly via enclosure rules on M3 to M8; not yet traced. `structure` failed on 16 unread `st_time` bits and 4 constant `m_axis_tkeep` bits, which are by design and are now listed under `[[allow]]`.
+- Not finished: `power`, `ir`, `routing`, `macros`, `clocks`, `sdc`, `constrained`, `exceptions`, `gatesim`, `rtl`, `faults`, `goals` and `record` on run 07, and `runs/signoff.csv`, which needs a whole run.
 - RTL freeze is not declared: the RTL changes of commit 6290438 have not yet been through the tree and routing.
 
 The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commit 262ff7a) and the bench of commit 6290438.
@@ -55,8 +58,8 @@ The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commi
 | Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 83.7 ps, 186.6 ps | run 07, routed, `scripts/gray_bus_report.tcl` |
 | Static IR drop | 2% per rail | 2.68% on VDD estimated for run 07's grid, 1.25% for the specified grid | estimate on the global-route database, `doc/spec.rst` |
 | Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the routed netlist of run 07 |
-| Mutants caught | 85% of 30 | 83.3% | `signoff run --only mutants` |
-| Line and branch coverage | 90% | 99.2%, 98.0% | `signoff run --only coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 83.3%, 90% | `signoff run --only mutants`, commit 6290438 |
+| Line and branch coverage | 90% | 99.16%, 98.0% | `signoff run --only coverage`, commit 6290438 |
 
 ## Layout of the repository
 

@@ -160,13 +160,27 @@ proc pin_net {block iterm name} {
   return $net
 }
 
+# Every port needs a buffer of its own, and the port buffers go in before the chains exist, so
+# each scan_in gets its buffer here, beside its pin.
+proc scan_in_buffer {block chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_in_buffer_$chain]
+  set net [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  $buffer setLocation [[$port getBBox] xMin] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # the scan_out ports are held low through a buffer until stitched, and that buffer now takes the last flop
 set report [open $out/scan_chains.txt w]
 set summary {}
 set wire_total 0
 foreach chain [lsort -integer [dict keys $chains]] {
   set ordered [order_chain [dict get $chains $chain] $band_height]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [scan_in_buffer $block $chain]
   set previous ""
   set position 0
   set wire 0

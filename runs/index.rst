@@ -87,3 +87,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 0
      - 18,480
      - 122,344
+   * - :doc:`08-rtl-timing`
+     - global route (no repair)
+     - -125.5
+     - -65,050
+     - -12.6
+     - 0
+     - not run
+     - 18,698
+     - 124,994

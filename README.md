@@ -8,12 +8,12 @@ Routed and filled design of run 07 (`runs/07-scan-and-route.rst`), drawn by `scr
 
 ## Status
 
-The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree, global routing with no overflow, detailed routing with no violation, filler and GDS, with the flow scripts of commit 95b54ff. A whole `signoff run` of that database in both modes was started, and its DRC check (112 windows, about 9 an hour) kept it from ending within the session. The other checks were run on their own: lock, size, placement, design, grid, crossings, equiv, lvs, parasitics and corners pass, and structure, slack and electrical fail, as listed below. The RTL has changed since (commit 6290438, clock-gate enable and counter paths), and its own run 08 had reached placement.
+The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree, global routing with no overflow, detailed routing with no violation, filler and GDS, with the flow scripts of commit 95b54ff. A whole `signoff run` of that database in both modes was started, and its DRC check (112 windows, about 9 an hour) kept it from ending within the session. Of its checks, lock, size, placement, design, grid, crossings, equiv, lvs, bench, power, macros, parasitics, corners, coverage and ir pass, and structure, slack and electrical fail, as listed below. The RTL has changed since (commit 6290438, clock-gate enable and counter paths), and its own run 08 (`runs/08-rtl-timing.rst`) reached global routing with no overflow, setup -50.3 ps after the tree and -125.5 ps at global route, against -88.2 ps and -161.0 ps in run 07.
 
 Closed:
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24.
 - Coverage over the twelve runs: 99.16% of lines and 98.0% of branches, against 90% (`signoff run --only coverage` on commit 6290438).
-- `equiv` and `lvs` pass on the routed design of run 07, and `crossings` passes 10 of 10 items.
+- `equiv`, `lvs`, `power`, `macros` and `crossings` pass on the routed design of run 07, and `ir` passes with 1.95% of drop on VDD and 1.80% on VSS against 2%, from the bumps that the specification states. The project's own estimate had read 2.68% for that grid, and the denser grid of the specification, now in the flow, leaves more margin.
 - Scan: twelve chains stitched by clock branch after placement (`flow/stitch.tcl`), and the shift simulation through every chain (`make scan-sim`) passes on the stitched netlist and fails on two planted faults (`make scan-sim-bad`).
 - `signoff run --early` on the placed database passes lock, placement, constrained, exceptions and sdc in both modes.
 - The Murphi models of the merge ordering (`make model`), whose findings are in the specification and the review table.
@@ -26,11 +26,10 @@ Open, each listed in `signoff/pending`:
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000. `SECTION_TAGS` is 4, the bottom of its range (`runs/00-first-synthesis.rst`), and 4 tags carry less lane skew than the plan's 1.95 us.
 - Timing: `core_clk` setup is -88.2 ps after the tree, -161.0 ps on global-route parasitics and -211.3 ps on the routed design's extracted parasitics, with hold -23.4 ps on 19 endpoints, by the flow's own reports; run 07 ran no repair after the tree. The worst paths are high-fanout selects left unrepaired (the parsers' aligner, the combine's exponent select), the tag-queue entries, the counters' carry and the merge clock gate enable.
 - The `core_clk` tree: 359.8 ps of mean insertion delay and 94.3 ps of register skew on the routed design of run 07 with extracted parasitics, against 350 ps and 80 ps (`runs/excerpts/07-clock-trees.txt`). The lane trees meet both targets.
-- Static IR drop: the grid that run 07 used reads about 2.7% on VDD by the project's estimate against 2%. The specification's grid (denser M5, M8 and M9 straps) reads 1.25% and is not yet in a routed run.
 - Sign-off `slack` on run 07: `func` setup -211.3 ps at SS on 3,686 endpoints and hold -29.1 ps on 3; in `shift`, setup -1,844 ps from the lane resets, a fault of `constraints/shift.sdc` whose 700 ps bound includes the ports' 2,000 ps input delay, and removal -208 ps from `core_rst_n`.
 - Sign-off `electrical` on run 07: 1,673 pins over the 0.32 ns slew limit, and six `scan_in` ports with no buffer, because the port buffers go in before the chains are stitched.
 - `drc` on run 07: 500 to 1,200 markers in each of the first 9 of 112 windows, mostly via enclosure rules on M3 to M8; not yet traced. `structure` failed on 16 unread `st_time` bits and 4 constant `m_axis_tkeep` bits, which are by design and are now listed under `[[allow]]`.
-- Not finished: `power`, `ir`, `routing`, `macros`, `clocks`, `sdc`, `constrained`, `exceptions`, `gatesim`, `rtl`, `faults`, `goals` and `record` on run 07, and `runs/signoff.csv`, which needs a whole run.
+- Not finished: `drc`, `routing`, `clocks`, `sdc`, `constrained`, `exceptions`, `gatesim`, `rtl`, `faults`, `goals` and `record` on run 07, and `runs/signoff.csv`, which needs a whole run.
 - RTL freeze is not declared: the RTL changes of commit 6290438 have not yet been through the tree and routing.
 
 The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commit 262ff7a) and the bench of commit 6290438.
@@ -44,7 +43,7 @@ The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commi
 | Elastic buffer peak fill at distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
 | `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -5.3 ps | run 05 |
 | `core_clk` setup after the tree | 0 ps | -88.2 ps | run 07 |
-| `core_clk` setup at global route, before repair | 0 ps | -161.0 ps | run 07 |
+| `core_clk` setup at global route, before repair | 0 ps | -161.0 ps (run 07), -125.5 ps (run 08) | runs 07, 08 |
 | `core_clk` setup and hold, routed, extracted | 0 ps | -211.3 ps, -23.4 ps | run 07, `flow/finish.tcl` |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
 | `rx_clkN` setup | 0 ps | more than +1,170 ps | run 07 |
@@ -56,7 +55,7 @@ The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commi
 | Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |
 | SLVT share | at most 25% | 8.1% after the tree | run 07, `flow/timing_report.tcl` |
 | Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 83.7 ps, 186.6 ps | run 07, routed, `scripts/gray_bus_report.tcl` |
-| Static IR drop | 2% per rail | 2.68% on VDD estimated for run 07's grid, 1.25% for the specified grid | estimate on the global-route database, `doc/spec.rst` |
+| Static IR drop | 2% per rail | 1.95% VDD, 1.80% VSS | run 07, sign-off `ir` |
 | Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the routed netlist of run 07 |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 83.3%, 90% | `signoff run --only mutants`, commit 6290438 |
 | Line and branch coverage | 90% | 99.16%, 98.0% | `signoff run --only coverage`, commit 6290438 |

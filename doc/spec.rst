@@ -375,4 +375,4 @@ The drop was computed with OpenROAD's ``analyze_power_grid`` as sign-off runs it
      - 5.2 mV (0.82%)
      - 2.6 mV
 
-Only the last grid meets 2% with margin for the routed layout and its extracted parasitics. In every case the worst cell is a clock buffer at a row end beside a macro halo, such as ``clkbuf_leaf_38_core_clk`` at (119.7, 62.9) um on VDD. The M5 straps at 2.7 um take about 15% of the M5 tracks, against 7.5% at 5.4 um, and M5 was 17% used at the last global route.
+Only the last grid meets 2% with margin for the routed layout and its extracted parasitics. The sign-off ``ir`` check on the routed design of run 07, which had the second grid, read 1.95% on VDD and 1.80% on VSS, below this estimate of that grid, and the last grid is the one that the flow builds. In every case the worst cell is a clock buffer at a row end beside a macro halo, such as ``clkbuf_leaf_38_core_clk`` at (119.7, 62.9) um on VDD. The M5 straps at 2.7 um take about 15% of the M5 tracks, against 7.5% at 5.4 um, and M5 was 17% used at the last global route.

@@ -130,6 +130,12 @@ Sign-off run
    * - equiv, lvs
      - pass
      - equiv compared with ``scan_en`` at 0
+   * - bench, power, macros
+     - pass
+     - power from the workload run, 6 to 36 us, macros at their Liberty power and 3 mW each
+   * - ir
+     - pass
+     - 1.95% on VDD and 1.80% on VSS against 2%, fed at the 85 points of each rail's bumps
    * - structure
      - fail
      - 16 unread ``st_time`` bits and 4 constant ``m_axis_tkeep`` bits, both by design, now under ``[[allow]]``

@@ -30,7 +30,7 @@ verdict() {
 }
 
 signoff_function() {
-  signoff run signoff/guava_ulc.toml --only lock,design,bench,mutants --out "$out/signoff" && verdict "$out/signoff.log"
+  signoff run signoff/guava_ulc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff" && verdict "$out/signoff.log"
 }
 
 signoff_early() {

@@ -11,6 +11,7 @@ Routed and filled design of run 07 (`runs/07-scan-and-route.rst`), drawn by `scr
 The design is not signed off. Run 07 (`runs/07-scan-and-route.rst`) took the placement of run 05 through scan stitching, the clock tree, global routing with no overflow, detailed routing with no violation, filler and GDS, with the flow scripts of commit 95b54ff. A whole `signoff run` of that database in both modes was started, and its DRC check (112 windows, about 9 an hour) kept it from ending within the session. Of its checks, lock, size, placement, design, grid, crossings, equiv, lvs, bench, power, macros, parasitics, corners, coverage and ir pass, and structure, slack and electrical fail, as listed below. The RTL has changed since (commit 6290438, clock-gate enable and counter paths), and its own run 08 (`runs/08-rtl-timing.rst`) reached global routing with no overflow, setup -50.3 ps after the tree and -125.5 ps at global route, against -88.2 ps and -161.0 ps in run 07.
 
 Closed:
+- RTL freeze at commit 6290438. The setup misses that remain after the tree in run 08 (-50.3 ps) are taken as work for the clock tree, repair and placement, since the largest part of the combine's miss is skew between its gated branches and run 08 ran no repair at global route. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs. `signoff run --only lock,design,bench` passes, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24.
 - Coverage over the twelve runs: 99.16% of lines and 98.0% of branches, against 90% (`signoff run --only coverage` on commit 6290438).
 - `equiv`, `lvs`, `power`, `macros` and `crossings` pass on the routed design of run 07, and `ir` passes with 1.95% of drop on VDD and 1.80% on VSS against 2%, from the bumps that the specification states. The project's own estimate had read 2.68% for that grid, and the denser grid of the specification, now in the flow, leaves more margin.
@@ -30,7 +31,6 @@ Open, each listed in `signoff/pending`:
 - Sign-off `electrical` on run 07: 1,673 pins over the 0.32 ns slew limit, and six `scan_in` ports with no buffer, because the port buffers go in before the chains are stitched.
 - `drc` on run 07: 500 to 1,200 markers in each of the first 9 of 112 windows, mostly via enclosure rules on M3 to M8; not yet traced. `structure` failed on 16 unread `st_time` bits and 4 constant `m_axis_tkeep` bits, which are by design and are now listed under `[[allow]]`.
 - Not finished: `drc`, `routing`, `clocks`, `sdc`, `constrained`, `exceptions`, `gatesim`, `rtl`, `faults`, `goals` and `record` on run 07, and `runs/signoff.csv`, which needs a whole run.
-- RTL freeze is not declared: the RTL changes of commit 6290438 have not yet been through the tree and routing.
 
 The figures below come from run 07 (flow scripts of commit 95b54ff, RTL of commit 262ff7a) and the bench of commit 6290438.
 
@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | Command | What it does |
 |---|---|
 | `make test` | reference model self-tests and the twelve testbench runs |
-| `make ci` | what CI runs: the model tests, `signoff run --only lock,design,bench`, the flow through placement with its entry checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | what CI runs: the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its entry checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` |
 | `make model` | the Murphi models of the merge ordering (outside CI) |
 | `make place` | synthesis, scan flop swap, floorplan, power grid, global and detailed placement into `build/flow/` |

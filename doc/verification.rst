@@ -178,8 +178,11 @@ The figures come from ``signoff run signoff/guava_ulc.toml --only mutants`` with
    * - with them, one collision round
      - 25 of 30 (83.3%)
      - 17 of 20 (85%)
+   * - with both collision rounds, RTL of commit 6290438
+     - 25 of 30 (83.3%), one more proved equivalent
+     - 18 of 20 (90%)
 
-The second collision round was added for a mutant that never marks slot 127 of lane 0 as occupied, which one round missed with the seed of ``stalls``, because a round does not probe the slots that it reads while the output is blocked or the slots of the late sections between its five. With the second round the ``stalls`` run fails on that mutant and still passes on the range clear mutant below. A full count with the second round has not been completed.
+The second collision round was added for a mutant that never marks slot 127 of lane 0 as occupied, which one round missed with the seed of ``stalls``, because a round does not probe the slots that it reads while the output is blocked or the slots of the late sections between its five. With the second round the ``stalls`` run fails on that mutant and still passes on the range clear mutant below. The count with the second round was made on the RTL after the clock-gate enable changes, whose draw differs, so it does not show the round's own effect.
 
 These mutants survive, for the reasons given.
 
@@ -200,7 +203,7 @@ These mutants survive, for the reasons given.
 Coverage
 --------
 
-``signoff run signoff/guava_ulc.toml --only coverage`` counts the RTL's lines and branches over the twelve runs, with every instance of a module counted once, and asks for 90% of each. No exclusion is configured.
+``signoff run signoff/guava_ulc.toml --only coverage`` counts the RTL's lines and branches over the twelve runs, with every instance of a module counted once, and asks for 90% of each. No exclusion is configured. On the RTL of commit 6290438 the twelve runs cover 99.16% of lines and 98.0% of branches.
 
 .. list-table::
    :header-rows: 1

@@ -197,6 +197,8 @@ These mutants survive, for the reasons given.
      - The write side uses the read pointer only for its full flag, and a wrong bit 1 raises a false full flag only when the buffer holds 5 or more words. The read side takes a word in nearly every core cycle, and no run fills the buffer beyond one word.
    * - the core reset does not reach lane 1's receiver
      - The elastic buffer's write side takes the same synchronized core reset, so the receiver's words are dropped in the same cycles. A frame that the receiver keeps across the reset reaches the parser without its start flag and is discarded, and only the phase-dependent peak fill in ``EB_STATUS`` can differ.
+   * - ``counter_bank``'s carry register not cleared by a counter's clear (RTL of commit 6290438)
+     - New with the counter write-back of that commit and not yet analysed. The carry probe clears the counters once before its traffic, which this mutant does not disturb. A probe that clears a counter while its low half is about to carry is needed.
    * - a range clear in slot group 0xA of lane 3 also clears the slots of that group below the range
      - It shows only when a section's unread tail and the first slot of a later late or aborted section share a group and the write pointer comes round to that tail. The collision probe makes this happen at five group boundaries a lane in each round, and where they fall depends on the lane's write pointer, so the catch depends on the seed of ``stalls`` (seed 1 catches it, seeds 2, 3 and 11 do not).
 

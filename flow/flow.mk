@@ -9,11 +9,17 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+# Detailed routing and the routed ECO run with jemalloc. With glibc's allocator the router held 43 GB
+# at 80% of its first pass on this design, and kept what it had freed between batches (run 11 of the runs
+# table); with jemalloc the same pass returned to 5 to 10 GB between batches and peaked at 41.8 GB, at the
+# same pace and with the same violation count at each step. The library is Debian's libjemalloc2; a
+# missing library stops the stage.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 FLOW_TIMING = constraints/func.sdc flow/design_setup.tcl
 FLOW_REPORT = flow/timing_report.tcl
 
-.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route finish gds floorcheck floorcheck_bad flowcheck_bad
+.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_route finish gds floorcheck floorcheck_bad flowcheck_bad
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -26,6 +32,8 @@ stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 detail_route route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco_placed.odb
+eco_route: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -49,7 +57,9 @@ $(eval $(call flow_digest,stitch,$(FLOW_DIR)/place.odb flow/stitch.tcl $(FLOW_CO
 $(eval $(call flow_digest,cts,$(FLOW_DIR)/stitch.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,global_route,$(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,detail_route,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
-$(eval $(call flow_digest,finish,$(FLOW_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,finish,$(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))
 
 $(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt &: $(FLOW_DIR)/synth.md5
@@ -63,7 +73,17 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/detail_place.md5
 	$(FLOW_TIME) -o $(FLOW_DIR)/detail_place.time $(OPENROAD) -log $(FLOW_DIR)/detail_place.log flow/detail_place.tcl
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/detail_route.md5
-	$(FLOW_TIME) -o $(FLOW_DIR)/detail_route.time $(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl
+	test -f $(JEMALLOC)
+	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true $(FLOW_TIME) -o $(FLOW_DIR)/detail_route.time \
+	  $(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl
+
+$(FLOW_DIR)/eco_placed.odb: $(FLOW_DIR)/eco.md5
+	$(FLOW_TIME) -o $(FLOW_DIR)/eco.time $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.md5
+	test -f $(JEMALLOC)
+	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true $(FLOW_TIME) -o $(FLOW_DIR)/eco_route.time \
+	  $(OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/finish.md5
 	$(FLOW_TIME) -o $(FLOW_DIR)/finish.time $(OPENROAD) -log $(FLOW_DIR)/finish.log flow/finish.tcl

@@ -141,13 +141,6 @@ from = ["rx*_rst_n"]
 to = ["g_lane[*].u_lane_rst_core.stage1"]
 reason = "the core takes a lane reset as a level through two plain flops, so that the tag queue and the slot map enter and leave it in the same core cycle (Design specification, Clocks and resets)"
 
-# scan shift
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "rx*_rst_n"]
-reason = "test_mode bypasses every reset_sync, and the tester holds the resets steady while the chains shift (Design specification, Clock-domain crossings)"
-
 # structure
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,132 @@
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/timing_report.tcl
+
+# Repair on the routed database: slew and capacitance, setup, then hold at both corners, on
+# parasitics extracted from the routed wires. Only new and changed cells are legalized, and only
+# nets whose pins changed or moved lose their wires and get new guides. The detailed route of those
+# nets is a stage of its own (flow/eco_route.tcl), which starts without this session's timing data:
+# the router alone, here, went past the machine's memory (run 11).
+
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source flow/design_setup.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+proc extract_both_corners {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  file delete guava_ulc.totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_both_corners $out/eco_before.spef
+report_setup $out/eco_setup_before.txt slow
+report_hold $out/eco_hold_before.txt fast
+puts [exec head -9 $out/eco_setup_before.txt]
+puts [exec head -9 $out/eco_hold_before.txt]
+
+# what each cell and net was before the repair
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cell_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [pin_list $net]
+}
+
+global_route -start_incremental
+
+# electrical repair first; scan_en and test_mode are released while it runs, since the resizer
+# skips nets held by case analysis
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+repair_timing -setup -repair_tns 100 -max_utilization 70
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -max_utilization 70
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_utilization 70
+set_case_analysis 0 [get_ports scan_en]
+
+# cells that kept their master are locked while the new and resized ones are legalized
+proc cell_changed {inst} {
+  global cell_before
+  set name [$inst getName]
+  if {![dict exists $cell_before $name]} {
+    return 1
+  }
+  lassign [dict get $cell_before $name] master location orient
+  return [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+}
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  if {[cell_changed $inst]} {
+    incr changed
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $changed new or changed cells, [llength $locked] placed cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_macros [keepout_box]
+
+# nets whose pins changed, or whose cells were added, resized or moved, are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[cell_changed [$iterm getInst]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty} {
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: $rerouted nets to be routed again"
+global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+global_connect
+check_supplies
+
+write_db $out/eco_placed.odb

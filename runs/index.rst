@@ -114,3 +114,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not run
      - 18,805
      - 125,877
+   * - :doc:`11-route-and-eco`
+     - routed, filled, GDS; routed ECO repaired, its route stopped (memory)
+     - -104.5
+     - -23,724
+     - -3.0
+     - 0
+     - 0
+     - 18,805
+     - 125,877

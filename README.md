@@ -4,14 +4,16 @@ guava-ulc is the O-RAN fronthaul uplink combiner of a DAS hub. It takes four 25G
 
 ![routed design](doc/figures/route.png)
 
-Routed and filled design of run 07 (`runs/07-scan-and-route.rst`), drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from `build/flow/final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 05 is in `doc/figures/place.png`.
+Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its routed ECO, drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from that run's `final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 05 is in `doc/figures/place.png`.
 
 ## Status
 
-The design is not signed off. A whole `signoff run` in both modes and every corner has been made on the routed and filled GDS of run 07 (`runs/07-scan-and-route.rst`, RTL of commit 262ff7a, flow scripts of commit 95b54ff), and `runs/signoff.csv` holds its figures. It ended SIGNOFF FAIL: 22 checks pass, among them `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `crossings`, `power` and `ir`; `slack`, `electrical` and `clocks` fail on that database, and `sdc` failed on the scan ports' functional budgets, since fixed (`runs/excerpts/07-signoff-whole.txt`). The RTL is frozen at commit 6290438. Its runs 09 and 10 (`runs/09-tree-and-route-repair.rst`) reach global routing with repair, at -75.4 ps of `core_clk` setup, and have not been routed in detail.
+The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 was started from a checkout of commit 82cf1fe and had not ended at this commit: `lock`, `size`, `placement`, `structure`, `design`, `grid`, `lvs`, `equiv` and `macros` pass, and `crossings` failed on a shift-mode entry that matched nothing and is now removed. A repair on the routed database (`flow/eco.tcl`) took setup to -17.6 ps in the resizer's view; its detailed route, in the same session, was stopped by the machine's memory and now runs as a stage of its own (`flow/eco_route.tcl`), not yet run to its end. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
 Closed:
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
+- Detailed routing of the frozen RTL (run 11): no violation, in 2 h 39 min on 8 threads at a peak of 41.8 GB, with jemalloc as the allocator; with the C library's allocator the router was on course to exceed the machine's memory.
+- On run 11's routed design, with the sign-off command's SS and FF parasitics: every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 58.3 ps and 159.6 ps), the `core_clk` mean insertion delay 347.6 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (8.83%).
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passes: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered.
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
 - On run 07's routed design, whole run: `drc` finds no marker beyond the rules that stock blocks break, in 112 of 560 windows; `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` (73.2 mW) and `crossings` pass, and `ir` passes with 1.95% of drop on VDD and 1.80% on VSS against 2%.
@@ -20,17 +22,16 @@ Closed:
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.
 - Global-route repair runs to its end (run 09: -121.2 ps before, -75.4 ps after, hold -1.8 ps), since the incremental session that stopped it with GRT-0228 now opens only around legalization.
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
-- The Gray pointer buses on the routed design of run 07, from the sign-off run's extracted parasitics at SS and FF: every bus within 100 ps of spread and 700 ps of delay (`runs/excerpts/07-gray-buses.txt`).
 
 Open, each listed in `signoff/pending`:
-- Timing on the frozen RTL: `core_clk` setup -47.6 ps after the tree (run 10), and at global route after repair -75.4 ps (run 09, 92 ps of its worst path in skew between two gated branches of the combine's tree) and -94.0 ps (run 10, the egress read-pointer select of about 300 loads, a case for an RTL change). No detailed route of this RTL yet. Run 07's routed design, with no repair after the tree, missed setup by 211.3 ps and hold by 29.1 ps at sign-off.
-- `electrical` on run 07: 1,673 pins over the 0.32 ns slew limit at SS, and six `scan_in` ports with no buffer. The flow now repairs the stitched nets after the tree and buffers every `scan_in`, not yet in a routed run.
+- Timing on the frozen RTL, routed (run 11): `core_clk` setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF. The worst paths are the egress read-pointer select, whose 117-load net takes 304 ps, and the combine, where 93 ps of skew between gated branches meets a loop that launches a failing path of its own. The routed ECO took setup to -17.6 ps in the resizer's view and is not yet routed. Most failing groups launch with hundreds of picoseconds to spare, so a later clock on their gated branches is the next step (`runs/excerpts/11-skew-groups.txt`).
+- `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports; the routed ECO found 56 nets over the limit on its own extraction and buffered them (68 buffers), not yet routed; run 07 had 1,673 and six `scan_in` ports with no buffer, which the stitching stage now buffers.
 - `clocks` on run 07: 47 clock pins over the 60 ps slew limit at TT. The tree of run 10 removes the cause, not yet in a routed run.
-- The `core_clk` tree: 359.8 ps of mean insertion delay and 94.3 ps of register skew on run 07's routed design, against 350 ps and 80 ps (`runs/excerpts/07-clock-trees.txt`); 373.5 ps after run 10's tree. The lane trees meet both targets.
+- The `core_clk` tree: 85.6 ps of register skew on run 11's routed design against 80 ps, with the mean insertion delay now within its 350 ps (347.6 ps); run 07 had 359.8 ps and 94.3 ps (`runs/excerpts/11-clock-trees.txt`). The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
+The figures below name their runs. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit with the detailed route still in the same session. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
 
 ## Targets
 
@@ -43,22 +44,23 @@ The figures below name their runs. Run 07 used the RTL of commit 262ff7a and the
 | `core_clk` setup after the tree | 0 ps | -88.2 ps (run 07), -47.6 ps (run 10) | runs 07, 10 |
 | `core_clk` setup at global route, before repair | 0 ps | -161.0 ps (run 07), -121.2 ps (run 09) | runs 07, 09 |
 | `core_clk` setup and hold at global route, after repair | 0 ps | -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 09, 10 |
-| `core_clk` setup and hold, routed, extracted | 0 ps | -211.3 ps, -23.4 ps (flow), -211.3 ps, -29.1 ps (sign-off) | run 07 |
+| `core_clk` setup and hold, routed, extracted | 0 ps | -104.5 ps, -3.0 ps at FF (flow and sign-off's timing reports, run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 11, 07 |
+| `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | -17.6 ps, not yet routed | run 11 |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
 | `rx_clkN` setup | 0 ps | more than +1,170 ps | run 07 |
-| Global route overflow | 0 | 0 | run 07 |
-| Detailed route violations | 0 | 0, after 2 h 43 min at 44.5 GB | run 07 |
+| Global route overflow | 0 | 0 | runs 07, 10 |
+| Detailed route violations | 0 | 0, after 2 h 39 min at 41.8 GB (run 11); 0 (run 07) | runs 11, 07 |
 | DRC markers beyond the rules that stock blocks break | 0 | 0 in 112 of 560 windows | run 07, sign-off `drc` |
 | Clock-pin slew | 60 ps at TT | 75.4 ps (run 07, sign-off); 64.6 ps at SS after the tree (run 10) | runs 07, 10 |
 | Power, sustained workload at SS | none set | 73.2 mW | run 07, sign-off `power` |
-| Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 359.8 ps, 94.3 ps | run 07, routed, `scripts/clock_tree_report.tcl` |
-| Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 171.0 ps, 32.5 ps at worst | run 07, routed |
+| Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 347.6 ps, 85.6 ps (run 11); 359.8 ps, 94.3 ps (run 07) | routed, `scripts/clock_tree_report.tcl` |
+| Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 165.3 ps, 31.1 ps at worst | run 11, routed |
 | Starting utilization | 52% | 51.87% | run 05 floorplan |
 | Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |
-| SLVT share | at most 25% | 8.1% after the tree | run 07, `flow/timing_report.tcl` |
-| Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 83.7 ps, 186.6 ps | run 07, routed, `scripts/gray_bus_report.tcl` |
+| SLVT share | at most 25% | 8.83%, routed | run 11, `scripts/slvt_share.tcl` |
+| Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 58.3 ps, 159.6 ps | run 11, routed, `scripts/gray_bus_report.tcl` |
 | Static IR drop | 2% per rail | 1.95% VDD, 1.80% VSS | run 07, sign-off `ir` |
-| Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the routed netlist of run 07 |
+| Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the routed netlist of run 11 |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20) | `signoff run --only bench,coverage,mutants`, RTL of commit 6290438 with the present bench |
 | Line and branch coverage | 90% | 99.16%, 98.0% | same run |
 
@@ -79,7 +81,7 @@ The figures below name their runs. Run 07 used the RTL of commit 262ff7a and the
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and the tools that it and the flow use where they are installed: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 with pytest runs the reference model's tests, and `rumur` (Debian) runs the Murphi models. Only SIGNOFF PASS from `signoff` counts as signed off.
+The project needs the machine's `signoff` command, which is its sign-off, and the tools that it and the flow use where they are installed: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Debian's `libjemalloc2`, which the detailed-routing stages load. Python 3 with pytest runs the reference model's tests, and `rumur` (Debian) runs the Murphi models. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Commands
 
@@ -91,7 +93,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make model` | the Murphi models of the merge ordering (outside CI) |
 | `make place` | synthesis, scan flop swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make floorcheck` | the floorplan and scan check on the placed database |
-| `make stitch`, `make cts`, `make global_route`, `make route`, `make finish`, `make gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing with repair, detailed routing, filler and final database, GDS |
+| `make stitch`, `make cts`, `make global_route`, `make route`, `make eco`, `make eco_route`, `make finish`, `make gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing with repair, detailed routing, repair on the routed database with new guides for the touched nets, their detailed route, filler and final database, GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run` in every mode, the own checks and the shift simulation, with the time of each stage |
 | `make own-checks`, `make scan-sim` | the project's own measurements (`doc/own_checks.rst`) |
 

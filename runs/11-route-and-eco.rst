@@ -54,7 +54,18 @@ Detailed routing took 10 ps from the global-route estimate (-94.0 ps) and added 
 Sign-off run
 ------------
 
-``signoff run signoff/guava_ulc.toml --record -j 10`` was started on the finished database from a checkout of commit 82cf1fe, with ``build/flow`` pointing at run 11's results. When this record was first written the run had not ended, and these checks had reported: ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``grid``, ``lvs``, ``equiv`` and ``macros`` pass, and ``crossings`` fails on one entry: the ``[[crossing]]`` for the resets in shift mode matched nothing, since ``constraints/shift.sdc`` now holds the resets released by case analysis. That entry is removed from the configuration. The run's timing reports for ``func`` give the same setup as the flow at SS (-104.5 ps, 887 endpoints), no hold miss at SS, a hold miss of 3.0 ps at FF, and 2,055 pins over the 0.32 ns slew limit at SS.
+``signoff run signoff/guava_ulc.toml --record -j 10`` was started on the finished database from a checkout of commit 82cf1fe, with ``build/flow`` pointing at run 11's results. When this record was first written the run had not ended, and these checks had reported: ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``grid``, ``lvs``, ``equiv`` and ``macros`` pass, and ``crossings`` fails on one entry: the ``[[crossing]]`` for the resets in shift mode matched nothing, since ``constraints/shift.sdc`` now holds the resets released by case analysis. That entry is removed from the configuration. Later in the run, ``parasitics`` and ``corners`` passed, and ``slack`` and ``electrical`` stayed open on their listed rows:
+
+.. code-block:: text
+
+   OPEN  slack        36 of 39 items passed
+     fail setup/func/SS: -0.10451 ns, u_egress.prb_read[1] to u_egress.output_beat[107]; 887 of 42083 endpoints miss, by 23.72 ns in all
+     fail hold/func/FF: -0.002957 ns, g_lane[1].u_rob.entry1_data[122] to g_lane[1].u_parser.g_step[2].step_data[36]/SI; 7 endpoints
+     fail hold/shift/FF: the same 7 endpoints
+   OPEN  electrical   7 of 13 items passed
+     fail slew/func and shift: 2055 pins over at SS, 1550 at TT, 1637 at FF; worst _126024_/A1 0.591 ns at SS (at most 0.32)
+
+Setup at TT and FF, hold at SS and TT, setup in shift mode and the ``scan_in`` port buffers all pass, where run 07 failed hold at every corner, shift setup and removal, and the port buffers.
 
 Routed ECO
 ----------

@@ -89,6 +89,8 @@ Where the setup misses could be taken by clock skew
 
 ``scripts/skew_probe.tcl`` grouped the 887 failing ``core_clk`` endpoints of the routed database (before the ECO, on its extracted parasitics) by register bus, and gave for the worst register of each group the worst setup slack of the paths that it launches, and its hold slack at FF (``excerpts/11-skew-groups.txt``). Most groups launch with far more slack than they miss by: ``u_egress.output_beat`` misses by 104.5 ps and launches with 286.3 ps to spare, ``u_combine.out_prb`` (213 endpoints) by 87.6 ps with 725.7 ps, the four ``u_combine.g_bank[*].stored`` groups by 67 to 73 ps with 623 to 651 ps, ``u_merge.sample_tag`` by 40.1 ps with 659.9 ps. Those registers sit behind clock gates, so a later clock on their gated branches would take the miss, at the cost of hold slack at their inputs (20 to 91 ps at FF) that hold repair would restore. ``u_combine.latest_differences`` cannot: it misses by 88.9 ps and launches a path that misses by 81.4 ps, a loop through the combine's exponent search that only the RTL or a shorter clock skew between ``coarse_shift`` (399 ps) and it (306 ps) can relieve.
 
+``scripts/useful_skew_trial.tcl`` then tried it, in timing only, on the same database and parasitics: for each clock gate of ``core_clk`` whose registers miss setup while every path that they launch has more slack than the miss, it put a ``BUFx12`` and a delay cell between the gate and its branch, stepping the delay cell from ``BUFx2`` up to ``HB4xp67`` as far as the launched paths allowed (``excerpts/11-skew-trial.txt``). Nine branches were delayed, seven of them by about 80 ps with ``HB4xp67``, the most that one cell gives: the four combine banks, the combine's output register, and the egress output and skid registers. Setup went from -104.5 ps on 886 endpoints (TNS -23.7 ns) to -88.9 ps on 517 (TNS -7.1 ns), the worst now being the combine's ``latest_differences`` loop, which the trial leaves alone. Hold at FF went from -3.0 ps on 7 endpoints to -22.7 ps on 40, for hold repair to take. The egress output branch needed 124 ps and got 81. The new nets have no wire in this trial, and the tree's own repair and legalization are left out, so these are estimates for the next routed ECO, which is to delay such branches ahead of its timing repair.
+
 Stage times
 -----------
 

@@ -57,7 +57,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# electrical repair first; scan_en and test_mode are released while it runs, since the resizer
+# gated branches whose registers miss setup, and launch with slack to spare, are clocked later
+source flow/useful_skew.tcl
+set skewed [delay_gated_branches 20.0]
+write_text $out/eco_skew.txt "clock gate                                              registers  setup  launch   hold  chain\n[join $skewed \n]\n"
+puts "eco: [llength $skewed] gated branches delayed"
+
+# electrical repair next; scan_en and test_mode are released while it runs, since the resizer
 # skips nets held by case analysis
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design

@@ -65,7 +65,7 @@ Sign-off run
    OPEN  electrical   7 of 13 items passed
      fail slew/func and shift: 2055 pins over at SS, 1550 at TT, 1637 at FF; worst _126024_/A1 0.591 ns at SS (at most 0.32)
 
-Setup at TT and FF, hold at SS and TT, setup in shift mode and the ``scan_in`` port buffers all pass, where run 07 failed hold at every corner, shift setup and removal, and the port buffers.
+``exceptions``, ``constrained``, ``sdc``, ``bench`` and ``power`` then passed, and ``clocks`` found every clock pin within its limits and failed only because its pending row (run 07's 47 pins over 60 ps at TT) now covers nothing; the row is removed. Setup at TT and FF, hold at SS and TT, setup in shift mode and the ``scan_in`` port buffers all pass, where run 07 failed hold at every corner, shift setup and removal, and the port buffers.
 
 Routed ECO
 ----------

@@ -8,12 +8,13 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 was started from a checkout of commit 82cf1fe and had not ended at this commit: `lock`, `size`, `placement`, `structure`, `design`, `grid`, `lvs`, `equiv`, `macros`, `parasitics` and `corners` pass; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone; `crossings` failed on a shift-mode entry that matched nothing and is now removed. A repair on the routed database (`flow/eco.tcl`) took setup to -17.6 ps in the resizer's view; its detailed route, in the same session, was stopped by the machine's memory and now runs as a stage of its own (`flow/eco_route.tcl`), not yet run to its end. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
+The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 was started from a checkout of commit 82cf1fe and had not ended at this commit: `lock`, `size`, `placement`, `structure`, `design`, `grid`, `lvs`, `equiv`, `macros`, `parasitics`, `corners`, `exceptions`, `constrained`, `sdc`, `bench` and `power` pass; `clocks` finds every clock pin within its limits and fails only on its pending row, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone; `crossings` failed on a shift-mode entry that matched nothing and is now removed. A repair on the routed database (`flow/eco.tcl`) took setup to -17.6 ps in the resizer's view; its detailed route, in the same session, was stopped by the machine's memory and now runs as a stage of its own (`flow/eco_route.tcl`), not yet run to its end. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
 Closed:
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
 - Detailed routing of the frozen RTL (run 11): no violation, in 2 h 39 min on 8 threads at a peak of 41.8 GB, with jemalloc as the allocator; with the C library's allocator the router was on course to exceed the machine's memory.
 - On run 11's routed design, with the sign-off command's SS and FF parasitics: every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 58.3 ps and 159.6 ps), the `core_clk` mean insertion delay 347.6 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (8.83%).
+- Clock-pin slew (`clocks`): every clock pin of run 11's routed design within the limits in the sign-off run, with the 40 um cluster diameter of the tree; run 07 had 47 pins over 60 ps at TT.
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passes: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered.
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
 - On run 07's routed design, whole run: `drc` finds no marker beyond the rules that stock blocks break, in 112 of 560 windows; `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` (73.2 mW) and `crossings` pass, and `ir` passes with 1.95% of drop on VDD and 1.80% on VSS against 2%.
@@ -26,7 +27,6 @@ Closed:
 Open, each listed in `signoff/pending`:
 - Timing on the frozen RTL, routed (run 11): `core_clk` setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF. The worst paths are the egress read-pointer select, whose 117-load net takes 304 ps, and the combine, where 93 ps of skew between gated branches meets a loop that launches a failing path of its own. The routed ECO took setup to -17.6 ps in the resizer's view and is not yet routed. Most failing groups launch with hundreds of picoseconds to spare, so a later clock on their gated branches is the next step (`runs/excerpts/11-skew-groups.txt`).
 - `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports; the routed ECO found 56 nets over the limit on its own extraction and buffered them (68 buffers), not yet routed; run 07 had 1,673 and six `scan_in` ports with no buffer, which the stitching stage now buffers.
-- `clocks` on run 07: 47 clock pins over the 60 ps slew limit at TT. The tree of run 10 removes the cause, not yet in a routed run.
 - The `core_clk` tree: 85.6 ps of register skew on run 11's routed design against 80 ps, with the mean insertion delay now within its 350 ps (347.6 ps); run 07 had 359.8 ps and 94.3 ps (`runs/excerpts/11-clock-trees.txt`). The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
@@ -51,7 +51,7 @@ The figures below name their runs. Run 11 routed run 10's global route with `flo
 | Global route overflow | 0 | 0 | runs 07, 10 |
 | Detailed route violations | 0 | 0, after 2 h 39 min at 41.8 GB (run 11); 0 (run 07) | runs 11, 07 |
 | DRC markers beyond the rules that stock blocks break | 0 | 0 in 112 of 560 windows | run 07, sign-off `drc` |
-| Clock-pin slew | 60 ps at TT | 75.4 ps (run 07, sign-off); 64.6 ps at SS after the tree (run 10) | runs 07, 10 |
+| Clock-pin slew | 60 ps at TT | within the limit (run 11, sign-off `clocks`); 75.4 ps (run 07, sign-off) | runs 11, 07 |
 | Power, sustained workload at SS | none set | 73.2 mW | run 07, sign-off `power` |
 | Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 347.6 ps, 85.6 ps (run 11); 359.8 ps, 94.3 ps (run 07) | routed, `scripts/clock_tree_report.tcl` |
 | Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 165.3 ps, 31.1 ps at worst | run 11, routed |

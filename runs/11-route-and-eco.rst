@@ -91,6 +91,22 @@ Where the setup misses could be taken by clock skew
 
 ``scripts/useful_skew_trial.tcl`` then tried it, in timing only, on the same database and parasitics: for each clock gate of ``core_clk`` whose registers miss setup while every path that they launch has more slack than the miss, it put a ``BUFx12`` and a delay cell between the gate and its branch, stepping the delay cell from ``BUFx2`` up to ``HB4xp67`` as far as the launched paths allowed (``excerpts/11-skew-trial.txt``). Nine branches were delayed, seven of them by about 80 ps with ``HB4xp67``, the most that one cell gives: the four combine banks, the combine's output register, and the egress output and skid registers. Setup went from -104.5 ps on 886 endpoints (TNS -23.7 ns) to -88.9 ps on 517 (TNS -7.1 ns), the worst now being the combine's ``latest_differences`` loop, which the trial leaves alone. Hold at FF went from -3.0 ps on 7 endpoints to -22.7 ps on 40, for hold repair to take. The egress output branch needed 124 ps and got 81. The new nets have no wire in this trial, and the tree's own repair and legalization are left out, so these are estimates for the next routed ECO, which is to delay such branches ahead of its timing repair.
 
+Routed ECO with the later branches
+----------------------------------
+
+``flow/eco.tcl`` with ``flow/useful_skew.tcl`` (commit 3c76a10) ran again on run 11's routed database, on 4 threads beside the sign-off run, and stopped, as the stage now does, after the incremental global route (``eco_placed.odb``, 28 minutes, 7.2 GB). It delayed the same nine branches as the trial. Afterwards:
+
+.. code-block:: text
+
+   repair_design                       56 nets, 68 buffers; setup -88.9 ps, 424 failing endpoints (600 without the skew)
+   repair_timing -setup                -88.9 -> -17.6 ps in the resizer's view, 9 endpoints left, all u_combine.latest_differences;
+                                       760 cells resized (581 to SLVT), 34 cloned, 2 buffers
+   repair_timing -hold (func, shift)   122 hold buffers (54 without the skew)
+   legalization                        925 new or changed cells; largest move 3.7 um
+   nets routed again                   2,821
+
+The result in the resizer's view is the same as without the skew, since the nine endpoints left are the combine's loop; the skew took the rest with 38 fewer resized cells and 68 more hold buffers. The loop needs an earlier clock at ``u_combine.coarse_shift`` (399 ps against 306 ps at ``latest_differences``), which a later clock elsewhere cannot give. The detailed route of ``eco_placed.odb`` (``flow/eco_route.tcl``) has not run: it cannot run beside the sign-off run in the machine's memory, and would not have ended within this session after it.
+
 Stage times
 -----------
 

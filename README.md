@@ -8,7 +8,7 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 was started from a checkout of commit 82cf1fe and had not ended at this commit: `lock`, `size`, `placement`, `structure`, `design`, `grid`, `lvs`, `equiv`, `macros`, `parasitics`, `corners`, `exceptions`, `constrained`, `sdc`, `bench` and `power` pass; `clocks` finds every clock pin within its limits and fails only on its pending row, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone; `crossings` failed on a shift-mode entry that matched nothing and is now removed. A repair on the routed database (`flow/eco.tcl`) took setup to -17.6 ps in the resizer's view; its detailed route, in the same session, was stopped by the machine's memory and now runs as a stage of its own (`flow/eco_route.tcl`), not yet run to its end. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
+The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 was started from a checkout of commit 82cf1fe and had not ended at this commit: `lock`, `size`, `placement`, `structure`, `design`, `grid`, `lvs`, `equiv`, `macros`, `parasitics`, `corners`, `exceptions`, `constrained`, `sdc`, `bench` and `power` pass; `clocks` finds every clock pin within its limits and fails only on its pending row, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone; `crossings` failed on a shift-mode entry that matched nothing and is now removed. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route, first tried in the same session, was stopped by the machine's memory and is now a stage of its own (`flow/eco_route.tcl`) that has not yet run. The repaired database of commit 3c76a10's ECO waits for it. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
 Closed:
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.

@@ -12,6 +12,8 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco detailed route violations: $violations"
+# the routed database is kept before extraction, which takes several minutes
+write_db $out/eco_routed.odb
 
 # timing on the new wires
 define_process_corner -ext_model_index 0 X

@@ -54,18 +54,40 @@ Detailed routing took 10 ps from the global-route estimate (-94.0 ps) and added 
 Sign-off run
 ------------
 
-``signoff run signoff/guava_ulc.toml --record -j 10`` was started on the finished database from a checkout of commit 82cf1fe, with ``build/flow`` pointing at run 11's results. When this record was first written the run had not ended, and these checks had reported: ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``grid``, ``lvs``, ``equiv`` and ``macros`` pass, and ``crossings`` fails on one entry: the ``[[crossing]]`` for the resets in shift mode matched nothing, since ``constraints/shift.sdc`` now holds the resets released by case analysis. That entry is removed from the configuration. Later in the run, ``parasitics`` and ``corners`` passed, and ``slack`` and ``electrical`` stayed open on their listed rows:
+``signoff run signoff/guava_ulc.toml --record -j 10`` ran on the finished database from a checkout of commit 82cf1fe, with ``build/flow`` pointing at run 11's results. It was stopped after 7,250 s, with ``mutants`` still building its bench, to free the machine for the ECO's detailed route; it therefore gave no verdict and wrote nothing to ``signoff.csv``. ``mutants`` passed on the same RTL and bench before this run (28 of 30). Every other check ended (``excerpts/11-signoff-whole.txt``):
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   OPEN  slack        36 of 39 items passed
-     fail setup/func/SS: -0.10451 ns, u_egress.prb_read[1] to u_egress.output_beat[107]; 887 of 42083 endpoints miss, by 23.72 ns in all
-     fail hold/func/FF: -0.002957 ns, g_lane[1].u_rob.entry1_data[122] to g_lane[1].u_parser.g_step[2].step_data[36]/SI; 7 endpoints
-     fail hold/shift/FF: the same 7 endpoints
-   OPEN  electrical   7 of 13 items passed
-     fail slew/func and shift: 2055 pins over at SS, 1550 at TT, 1637 at FF; worst _126024_/A1 0.591 ns at SS (at most 0.32)
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, size, placement, structure, design, grid, macros, parasitics, corners, exceptions, constrained, sdc, routing, rtl
+     - pass
+     -
+   * - lvs, equiv, gatesim, drc
+     - pass
+     - the GDS of run 11 and its netlist
+   * - bench, coverage, power, ir
+     - pass
+     - power and drop from the workload run on run 11's netlist
+   * - clocks
+     - every clock pin within its limits
+     - failed only on its pending row (run 07's 47 pins over 60 ps at TT), which now covers nothing and is removed
+   * - crossings
+     - 9 of 10
+     - the ``[[crossing]]`` for the resets in shift mode matched nothing, since ``constraints/shift.sdc`` now holds the resets released by case analysis; the entry is removed
+   * - slack
+     - open, 36 of 39
+     - func setup at SS -104.5 ps on 887 endpoints; hold at FF -3.0 ps on 7, in func and shift
+   * - electrical
+     - open, 7 of 13
+     - slew: 2,055 pins over 0.32 ns at SS, 1,550 at TT, 1,637 at FF, worst 0.591 ns at SS; the ``scan_in`` port buffers pass
+   * - mutants
+     - not ended
+     - stopped while its bench was built
 
-``exceptions``, ``constrained``, ``sdc``, ``bench`` and ``power`` then passed, and ``clocks`` found every clock pin within its limits and failed only because its pending row (run 07's 47 pins over 60 ps at TT) now covers nothing; the row is removed. Setup at TT and FF, hold at SS and TT, setup in shift mode and the ``scan_in`` port buffers all pass, where run 07 failed hold at every corner, shift setup and removal, and the port buffers.
+Setup at TT and FF, hold at SS and TT, setup in shift mode, removal and the ``scan_in`` port buffers all pass, where run 07 failed hold at every corner, shift setup and removal, and the port buffers.
 
 Routed ECO
 ----------

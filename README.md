@@ -8,7 +8,7 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 was started from a checkout of commit 82cf1fe and had not ended at this commit: `lock`, `size`, `placement`, `structure`, `design`, `grid`, `lvs`, `equiv`, `macros`, `parasitics`, `corners`, `exceptions`, `constrained`, `sdc`, `bench` and `power` pass; `clocks` finds every clock pin within its limits and fails only on its pending row, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone; `crossings` failed on a shift-mode entry that matched nothing and is now removed. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route, first tried in the same session, was stopped by the machine's memory and is now a stage of its own (`flow/eco_route.tcl`) that has not yet run. The repaired database of commit 3c76a10's ECO waits for it. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
+The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks pass; `clocks` finds every clock pin within its limits and failed only on its pending row, now removed; `crossings` failed on a shift-mode entry that matched nothing, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route, first tried in the same session, was stopped by the machine's memory and is now a stage of its own (`flow/eco_route.tcl`) that has not yet run. The repaired database of commit 3c76a10's ECO waits for it. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
 Closed:
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
@@ -17,7 +17,7 @@ Closed:
 - Clock-pin slew (`clocks`): every clock pin of run 11's routed design within the limits in the sign-off run, with the 40 um cluster diameter of the tree; run 07 had 47 pins over 60 ps at TT.
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passes: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered.
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
-- On run 07's routed design, whole run: `drc` finds no marker beyond the rules that stock blocks break, in 112 of 560 windows; `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` (73.2 mW) and `crossings` pass, and `ir` passes with 1.95% of drop on VDD and 1.80% on VSS against 2%.
+- On run 11's routed design, in its sign-off run: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` and `ir` pass, as they did on run 07's (73.2 mW; 1.95% of drop on VDD and 1.80% on VSS there); hold at SS and TT, shift setup, removal and the `scan_in` port buffers, which failed on run 07, now pass.
 - The shift-mode constraints hold the resets released, which removed the shift setup and removal misses of the whole run; `sdc`, `constrained` and `exceptions` pass on run 07's database with the present constraints.
 - Scan: twelve chains stitched by clock branch after placement (`flow/stitch.tcl`), each `scan_in` behind a buffer, and the shift simulation through every chain (`make scan-sim`) passes on the routed netlist of run 07 and fails on two planted faults (`make scan-sim-bad`).
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.

@@ -8,7 +8,7 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks pass; `clocks` finds every clock pin within its limits and failed only on its pending row, now removed; `crossings` failed on a shift-mode entry that matched nothing, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route, first tried in the same session, was stopped by the machine's memory and is now a stage of its own (`flow/eco_route.tcl`) that has not yet run. The repaired database of commit 3c76a10's ECO waits for it. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
+The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks pass; `clocks` finds every clock pin within its limits and failed only on its pending row, now removed; `crossings` failed on a shift-mode entry that matched nothing, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route, first tried in the same session, was stopped by the machine's memory and is now a stage of its own (`flow/eco_route.tcl`) that has not yet run to its end; the repaired database made with the scripts of commit 3c76a10 waits for it. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
 Closed:
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
@@ -19,19 +19,19 @@ Closed:
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
 - On run 11's routed design, in its sign-off run: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` and `ir` pass, as they did on run 07's (73.2 mW; 1.95% of drop on VDD and 1.80% on VSS there); hold at SS and TT, shift setup, removal and the `scan_in` port buffers, which failed on run 07, now pass.
 - The shift-mode constraints hold the resets released, which removed the shift setup and removal misses of the whole run; `sdc`, `constrained` and `exceptions` pass on run 07's database with the present constraints.
-- Scan: twelve chains stitched by clock branch after placement (`flow/stitch.tcl`), each `scan_in` behind a buffer, and the shift simulation through every chain (`make scan-sim`) passes on the routed netlist of run 07 and fails on two planted faults (`make scan-sim-bad`).
+- Scan: twelve chains stitched by clock branch after placement (`flow/stitch.tcl`), each `scan_in` behind a buffer, and the shift simulation through every chain (`make scan-sim`) passes on the routed netlists of runs 07 and 11 and fails on two planted faults (`make scan-sim-bad`).
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.
 - Global-route repair runs to its end (run 09: -121.2 ps before, -75.4 ps after, hold -1.8 ps), since the incremental session that stopped it with GRT-0228 now opens only around legalization.
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing on the frozen RTL, routed (run 11): `core_clk` setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF. The worst paths are the egress read-pointer select, whose 117-load net takes 304 ps, and the combine, where 93 ps of skew between gated branches meets a loop that launches a failing path of its own. The routed ECO took setup to -17.6 ps in the resizer's view and is not yet routed. Most failing groups launch with hundreds of picoseconds to spare, so a later clock on their gated branches is the next step (`runs/excerpts/11-skew-groups.txt`).
+- Timing on the frozen RTL, routed (run 11): `core_clk` setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF. The worst paths are the egress read-pointer select, whose 117-load net takes 304 ps, and the combine, where 93 ps of skew between gated branches meets a loop that launches a failing path of its own. Most failing groups launch with hundreds of picoseconds to spare (`runs/excerpts/11-skew-groups.txt`), and the routed ECO, with later clocks on nine gated branches, took setup to -17.6 ps in the resizer's view, the rest all in the combine's loop; it is not yet routed.
 - `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports; the routed ECO found 56 nets over the limit on its own extraction and buffered them (68 buffers), not yet routed; run 07 had 1,673 and six `scan_in` ports with no buffer, which the stitching stage now buffers.
 - The `core_clk` tree: 85.6 ps of register skew on run 11's routed design against 80 ps, with the mean insertion delay now within its 350 ps (347.6 ps); run 07 had 359.8 ps and 94.3 ps (`runs/excerpts/11-clock-trees.txt`). The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit with the detailed route still in the same session. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
+The figures below name their runs. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
 
 ## Targets
 

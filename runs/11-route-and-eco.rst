@@ -127,7 +127,7 @@ Routed ECO with the later branches
    legalization                        925 new or changed cells; largest move 3.7 um
    nets routed again                   2,821
 
-The result in the resizer's view is the same as without the skew, since the nine endpoints left are the combine's loop; the skew took the rest with 38 fewer resized cells and 68 more hold buffers. The loop needs an earlier clock at ``u_combine.coarse_shift`` (399 ps against 306 ps at ``latest_differences``), which a later clock elsewhere cannot give. The detailed route of ``eco_placed.odb`` (``flow/eco_route.tcl``) has not run: it cannot run beside the sign-off run in the machine's memory, and would not have ended within this session after it.
+The result in the resizer's view is the same as without the skew, since the nine endpoints left are the combine's loop; the skew took the rest with 38 fewer resized cells and 68 more hold buffers. The loop needs an earlier clock at ``u_combine.coarse_shift`` (399 ps against 306 ps at ``latest_differences``), which a later clock elsewhere cannot give. The detailed route of this ``eco_placed.odb`` (``flow/eco_route.tcl``, a session of its own with jemalloc) was started once the sign-off run had been stopped, and the kernel's out-of-memory killer ended it at 20% of its first pass, at 49 GB resident on 8 threads, with nothing else running. Its memory had stood at 21.3 GB at 10% and 40.9 GB at 20%, against 14.5 GB and 26.4 GB at the same points of run 11's full route. On 4 threads it stood at 19.9 GB at 10% and 40.3 GB at 20% (in 16 min against 8.5), so the batch's memory does not follow the thread count; that run was stopped after 20%. The router's passes over a database whose wires are all in place take more memory than a route from guides alone, so the next attempt is to take the wires off every signal net, keep their guides, and route the whole design again, as run 11's full route did within 41.8 GB.
 
 Stage times
 -----------

@@ -8,7 +8,7 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks pass; `clocks` finds every clock pin within its limits and failed only on its pending row, now removed; `crossings` failed on a shift-mode entry that matched nothing, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route, first tried in the same session, was stopped by the machine's memory and is now a stage of its own (`flow/eco_route.tcl`) that has not yet run to its end; the repaired database made with the scripts of commit 3c76a10 waits for it. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
+The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks pass; `clocks` finds every clock pin within its limits and failed only on its pending row, now removed; `crossings` failed on a shift-mode entry that matched nothing, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route went past the machine's 47 GiB of memory at a fifth of the router's first pass, both in the repair's session and in a session of its own (`flow/eco_route.tcl`) on 8 threads, while run 11's route from guides alone peaked at 41.8 GB; the repaired database made with the scripts of commit 3c76a10 waits for a route from guides with every signal wire taken off. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
 Closed:
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
@@ -25,7 +25,7 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing on the frozen RTL, routed (run 11): `core_clk` setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF. The worst paths are the egress read-pointer select, whose 117-load net takes 304 ps, and the combine, where 93 ps of skew between gated branches meets a loop that launches a failing path of its own. Most failing groups launch with hundreds of picoseconds to spare (`runs/excerpts/11-skew-groups.txt`), and the routed ECO, with later clocks on nine gated branches, took setup to -17.6 ps in the resizer's view, the rest all in the combine's loop; it is not yet routed.
+- Timing on the frozen RTL, routed (run 11): `core_clk` setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF. The worst paths are the egress read-pointer select, whose 117-load net takes 304 ps, and the combine, where 93 ps of skew between gated branches meets a loop that launches a failing path of its own. Most failing groups launch with hundreds of picoseconds to spare (`runs/excerpts/11-skew-groups.txt`), and the routed ECO, with later clocks on nine gated branches, took setup to -17.6 ps in the resizer's view, the rest all in the combine's loop; its detailed route has run out of memory so far.
 - `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports; the routed ECO found 56 nets over the limit on its own extraction and buffered them (68 buffers), not yet routed; run 07 had 1,673 and six `scan_in` ports with no buffer, which the stitching stage now buffers.
 - The `core_clk` tree: 85.6 ps of register skew on run 11's routed design against 80 ps, with the mean insertion delay now within its 350 ps (347.6 ps); run 07 had 359.8 ps and 94.3 ps (`runs/excerpts/11-clock-trees.txt`). The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).

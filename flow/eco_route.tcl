@@ -2,12 +2,39 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing_report.tcl
 
-# detailed route of the nets that the ECO left without wires; the other wires stay as they are
 read_db $out/eco_placed.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl
 set_propagated_clock [all_clocks]
+
+# The router's passes over this database with its other wires in place went past the machine's
+# memory at a fifth of the first pass, on 8 threads and on 4 (run 11). Every signal wire is taken
+# off and the whole design is routed again from its guides, which the global route and the ECO's
+# incremental global route left on every net, as run 11's full route did within 41.8 GB.
+set block [ord::get_db_block]
+set unguided {}
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+if {[llength $unguided]} {
+  error "eco_route: [llength $unguided] nets without guides, first [lrange $unguided 0 9]"
+}
+puts "eco_route: wires taken off $stripped nets, every net has guides"
 
 detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]

@@ -1,5 +1,5 @@
 Run 11: detailed route of run 10, a sign-off run, and the first routed ECO
-=========================================================================
+==========================================================================
 
 Run 11 takes the global-route database of run 10 (RTL of commit 6290438, frozen; tree of ``flow/cts.tcl`` at commit b0e7418, global route and repair of ``flow/global_route.tcl`` at commit 316236d) through detailed routing, filler and GDS, and then through a whole ``signoff run``. A repair on the routed database was tried beside it and is described at the end: its repair ran, and its detailed route was stopped by the machine's memory.
 

@@ -132,6 +132,7 @@ module egress
   logic [2:0] prb_count;
   logic [1:0] prb_write;
   logic [1:0] prb_read;
+  logic [2*PRB_WORDS-1:0][1:0] window_read;
   logic prb_pop;
 
   for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_buffer
@@ -163,12 +164,16 @@ module egress
       prb_count <= '0;
       prb_write <= '0;
       prb_read <= '0;
+      window_read <= '0;
     end else begin
       prb_count <= prb_count + 3'(prb_valid) - 3'(prb_pop);
       if (prb_valid)
         prb_write <= prb_write + 2'd1;
-      if (prb_pop)
+      if (prb_pop) begin
         prb_read <= prb_read + 2'd1;
+        for (int half = 0; half < 2 * PRB_WORDS; half++)
+          window_read[half] <= window_read[half] + 2'd1;
+      end
     end
   end
 
@@ -295,22 +300,41 @@ module egress
   logic payload_final;
   logic [15:0] payload_keep;
 
-  assign window = {prb_entry[prb_read + 2'd1][95:0], prb_entry[prb_read]};
+  // the read pointer and the word offset are copied per 16 bits of the payload to keep each select's
+  // load local, and every copy steps from its own value so that synthesis cannot merge them
+  for (genvar half = 0; half < 2 * PRB_WORDS; half++) begin : g_window
+    assign window[16*half +: 16] = prb_entry[window_read[half]][16*half +: 16];
+    if (half < 6) begin : g_next
+      assign window[PRB_BYTE_BITS + 16*half +: 16] = prb_entry[window_read[half] + 2'd1][16*half +: 16];
+    end
+  end
+
   assign current_last = prb_entry_last[prb_read];
 
   // beat generator
   mode_t mode;
   logic [2:0] word_offset;
+  logic [7:0][2:0] shift_offset;
   logic [1:0] answer_index;
   logic generate_ready;
   logic push;
   beat_t beat;
   mode_t next_mode;
-  logic [2:0] next_offset;
   logic [1:0] next_answer_index;
   logic section_done;
 
-  assign payload_data = 128'(window >> (32 * word_offset));
+  function automatic logic [2:0] offset_after(mode_t current, logic [2:0] offset);
+    case (current)
+      HEADER: return '0;
+      PAYLOAD: return (offset >= 3'd3) ? offset - 3'd3 : offset + 3'd4;
+      default: return offset;
+    endcase
+  endfunction
+
+  for (genvar half = 0; half < 8; half++) begin : g_payload
+    assign payload_data[16*half +: 16] = 16'(window[PRB_BYTE_BITS+95:16*half] >> (32 * shift_offset[half]));
+  end
+
   assign payload_ready = (prb_count != 3'd0) & (current_last | (word_offset <= 3'd3) | (prb_count >= 3'd2));
   assign payload_final = current_last & (word_offset >= 3'd3);
 
@@ -329,7 +353,6 @@ module egress
     beat.keep = 16'hFFFF;
     beat.last = 1'b0;
     next_mode = mode;
-    next_offset = word_offset;
     next_answer_index = answer_index;
     header_pop = 1'b0;
     prb_pop = 1'b0;
@@ -353,12 +376,10 @@ module egress
         beat.data = header_bytes[255:128];
         header_pop = push;
         next_mode = PAYLOAD;
-        next_offset = '0;
       end
       PAYLOAD: begin
         push = generate_ready & payload_ready;
         prb_pop = push & (word_offset >= 3'd3);
-        next_offset = (word_offset >= 3'd3) ? word_offset - 3'd3 : word_offset + 3'd4;
         if (payload_final) begin
           beat.keep = payload_keep;
           beat.last = 1'b1;
@@ -384,10 +405,13 @@ module egress
     if (rst) begin
       mode <= IDLE;
       word_offset <= '0;
+      shift_offset <= '0;
       answer_index <= '0;
     end else if (push) begin
       mode <= next_mode;
-      word_offset <= next_offset;
+      word_offset <= offset_after(mode, word_offset);
+      for (int half = 0; half < 8; half++)
+        shift_offset[half] <= offset_after(mode, shift_offset[half]);
       answer_index <= next_answer_index;
     end
   end

@@ -5,7 +5,7 @@ BUILD := build
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint test bench model-test cases model ci early floorcheck signoff clean
+.PHONY: all lint test bench model-test cases model ci early floorcheck signoff clean lockstep lockstep-bad
 
 all: test
 
@@ -17,6 +17,14 @@ bench:
 
 model-test:
 	python3 -m pytest -q model/test_model.py
+
+# the combine against its frozen version, and the same run on a planted fault, which must fail
+lockstep:
+	bash scripts/combine_lockstep.sh
+
+lockstep-bad:
+	if BAD=1 SEEDS=1 LOCKSTEP_BUILD=build/combine_lockstep_bad bash scripts/combine_lockstep.sh; then \
+	  echo "lockstep passed a planted fault"; exit 1; fi
 
 cases:
 	python3 model/make_cases.py --out tests/cases

@@ -59,7 +59,6 @@ module combine
   // section gains and their triples, taken with the first PRB
   logic [LANES-1:0][11:0] entry_gain;
   logic [LANES-1:0][13:0] entry_triple;
-  logic gain_clk;
   logic [LANES-1:0][11:0] section_gain;
   logic [LANES-1:0][13:0] section_triple;
 
@@ -74,18 +73,6 @@ module combine
       entry_triple[lane] = 14'(entry_gain[lane]) + {1'b0, entry_gain[lane], 1'b0};
   end
 
-  clock_gate u_gain_gate (
-    .clk(clk),
-    .enable((in_valid & in_first) | rst),
-    .test_enable(test_enable),
-    .gated_clk(gain_clk)
-  );
-
-  always_ff @(posedge gain_clk) begin
-    section_gain <= entry_gain;
-    section_triple <= entry_triple;
-  end
-
   // partner lanes for the later groups
   logic [LANES-1:0] partners;
 
@@ -97,40 +84,10 @@ module combine
   // lane exponents in both polarities: bit 0 shifts the products and is taken with in_data, bits
   // 3:1 shift them again a stage later and are taken a cycle after in_valid, so that a PRB that
   // follows 4 cycles later cannot replace them early
-  logic fine_clk;
   logic [LANES-1:0] fine_shift;
   logic [LANES-1:0] fine_keep;
-  logic coarse_clk;
   logic [LANES-1:0][3:1] coarse_shift;
   logic [LANES-1:0][3:1] coarse_keep;
-
-  clock_gate u_fine_gate (
-    .clk(clk),
-    .enable(in_valid | rst),
-    .test_enable(test_enable),
-    .gated_clk(fine_clk)
-  );
-
-  always_ff @(posedge fine_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      fine_shift[lane] <= in_data[lane][0];
-      fine_keep[lane] <= ~in_data[lane][0];
-    end
-  end
-
-  clock_gate u_coarse_gate (
-    .clk(clk),
-    .enable(stage_valid[1] | rst),
-    .test_enable(test_enable),
-    .gated_clk(coarse_clk)
-  );
-
-  always_ff @(posedge coarse_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      coarse_shift[lane] <= in_data[lane][3:1];
-      coarse_keep[lane] <= ~in_data[lane][3:1];
-    end
-  end
 
   // one group of six mantissas of every lane a cycle, taken straight from the read data; lanes
   // outside the partner set give zero
@@ -195,14 +152,28 @@ module combine
     end
   end
 
+  // The gains and the exponent bit 0 are held on the product clock, with load enables, and not on
+  // gates of their own. Their small branches were clocked up to 30 ps after the products that they
+  // launch into. The extra product loads in in_valid cycles repeat the value that a PRB in stage 4
+  // loads at the same edge, or go unread.
   clock_gate u_product_gate (
     .clk(clk),
-    .enable((|stage_valid[4:1]) | rst),
+    .enable(in_valid | (|stage_valid[4:1]) | rst),
     .test_enable(test_enable),
     .gated_clk(product_clk)
   );
 
   always_ff @(posedge product_clk) begin
+    if ((in_valid & in_first) | rst) begin
+      section_gain <= entry_gain;
+      section_triple <= entry_triple;
+    end
+    if (in_valid | rst) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        fine_shift[lane] <= in_data[lane][0];
+        fine_keep[lane] <= ~in_data[lane][0];
+      end
+    end
     products <= next_products;
   end
 
@@ -256,14 +227,23 @@ module combine
   logic [DIFF_BITS-1:0] latest_differences;
   logic [DIFF_BITS-1:0] seen_differences;
 
+  // Exponent bits 3:1 are held on the difference clock, with a load enable, so that the sum stage
+  // starts and ends on one branch. The extra difference loads in stage 1 cycles repeat the value
+  // that a PRB in stage 5 loads at the same edge, or are replaced before they are read.
   clock_gate u_difference_gate (
     .clk(clk),
-    .enable((|stage_valid[5:2]) | rst),
+    .enable((|stage_valid[5:1]) | rst),
     .test_enable(test_enable),
     .gated_clk(difference_clk)
   );
 
   always_ff @(posedge difference_clk) begin
+    if (stage_valid[1] | rst) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        coarse_shift[lane] <= in_data[lane][3:1];
+        coarse_keep[lane] <= ~in_data[lane][3:1];
+      end
+    end
     latest_differences <= group_differences;
     if (stage_valid[3])
       seen_differences <= latest_differences;

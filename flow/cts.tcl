@@ -91,13 +91,17 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# electrical repair of the nets that the scan chains added
+# electrical repair of the nets that the scan chains added, and of the rest with a margin
+# Run 11 met the 320 ps slew limit here on placement parasitics and missed it on 2,055 pins once
+# extracted (worst 591 ps at SS), so the repair aims 20% below the limit.
 # scan_en and test_mode are released while it runs, since the resizer skips nets held by case analysis
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # timing repair at both corners
+# A setup margin of 20 ps here strung 41 buffers on the scan input of a register whose output also
+# feeds a critical path, and left that scan path at -61.3 ps (run 14 of the runs table).
 repair_timing -setup -repair_tns 100
 # the hold buffers of the platform's delay cells are freed, since each takes the place of several plain buffers
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

@@ -58,8 +58,13 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # gated branches whose registers miss setup, and launch with slack to spare, are clocked later
-source flow/useful_skew.tcl
-set skewed [delay_gated_branches 20.0]
+# only where ECO_USEFUL_SKEW is 1: run 11's ECO delayed branches by about 80 ps, which takes the
+# register skew of core_clk past its 80 ps target
+set skewed {}
+if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+  source flow/useful_skew.tcl
+  set skewed [delay_gated_branches 20.0]
+}
 write_text $out/eco_skew.txt "clock gate                                              registers  setup  launch   hold  chain\n[join $skewed \n]\n"
 puts "eco: [llength $skewed] gated branches delayed"
 

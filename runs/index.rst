@@ -123,3 +123,30 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 0
      - 18,805
      - 125,877
+   * - :doc:`12-rebuild-and-retiming` (run 12)
+     - global route, stopped in its repair
+     - -157.7 before repair (-48.1 after the tree)
+     - -42,184
+     - -8.5 before repair
+     - 0
+     - not run
+     - 18,749 after the tree
+     - 125,288 after the tree
+   * - :doc:`12-rebuild-and-retiming` (run 13)
+     - global route with repair
+     - -148.7
+     - -64,400
+     - -31.7
+     - 0
+     - not run
+     - 19,103
+     - 128,834
+   * - :doc:`12-rebuild-and-retiming` (run 14)
+     - global route with one repair pass
+     - -376.8 (-56.9 in the repair's view)
+     - -15,944
+     - -39.5
+     - 0
+     - not run
+     - 19,722
+     - 133,780

@@ -4,18 +4,20 @@ guava-ulc is the O-RAN fronthaul uplink combiner of a DAS hub. It takes four 25G
 
 ![routed design](doc/figures/route.png)
 
-Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its routed ECO, drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from that run's `final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 05 is in `doc/figures/place.png`.
+Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its routed ECO, drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from that run's `final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 15 after its clock tree, drawn the same way from that run's `cts.odb`, is in `doc/figures/place.png`.
 
 ## Status
 
-The design is not signed off. Run 11 (`runs/11-route-and-eco.rst`) is the first routed design of the frozen RTL (commit 6290438): run 10's global route, routed in detail with no violation, filled and written to GDS, with the flow scripts of commit eaa947d after the tree. On its extracted parasitics `core_clk` setup misses by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks pass; `clocks` finds every clock pin within its limits and failed only on its pending row, now removed; `crossings` failed on a shift-mode entry that matched nothing, now removed; `slack` is open on func setup at SS and hold at FF alone, and `electrical` on slew alone. A repair on the routed database (`flow/eco.tcl`, now with later clocks for nine gated branches ahead of the repair) took setup to -17.6 ps in the resizer's view, with the nine endpoints left all in the combine's `latest_differences` loop; its detailed route went past the machine's 47 GiB of memory at a fifth of the router's first pass, both in the repair's session and in a session of its own (`flow/eco_route.tcl`) on 8 threads, while run 11's route from guides alone peaked at 41.8 GB; the repaired database made with the scripts of commit 3c76a10 waits for a route from guides with every signal wire taken off. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
+The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. Run 15's global route, the first with the repair run twice, had not ended when this was written. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
+
+Run 11 was routed in detail with no violation. On its extracted parasitics `core_clk` setup missed by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks passed; `clocks` found every clock pin within its limits; `slack` was open on func setup at SS and hold at FF alone, and `electrical` on slew alone. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
 Closed:
-- RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
+- RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on. Two changes since, both for timing with their reports in the commit messages: the egress select copies (commit a458c2b) and the combine's registers on the clocks of their stages (commit a915528). All twelve bench runs pass on each, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24, and `make lockstep` runs the new combine beside the frozen one (8 seeds of 1 M cycles, no mismatch; `make lockstep-bad` fails on a planted fault).
 - Detailed routing of the frozen RTL (run 11): no violation, in 2 h 39 min on 8 threads at a peak of 41.8 GB, with jemalloc as the allocator; with the C library's allocator the router was on course to exceed the machine's memory.
 - On run 11's routed design, with the sign-off command's SS and FF parasitics: every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 58.3 ps and 159.6 ps), the `core_clk` mean insertion delay 347.6 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (8.83%).
 - Clock-pin slew (`clocks`): every clock pin of run 11's routed design within the limits in the sign-off run, with the 40 um cluster diameter of the tree; run 07 had 47 pins over 60 ps at TT.
-- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passes: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered.
+- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passed on the frozen RTL: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered. The same run on the present RTL had not ended when this was written.
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
 - On run 11's routed design, in its sign-off run: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` and `ir` pass, as they did on run 07's (73.2 mW; 1.95% of drop on VDD and 1.80% on VSS there); hold at SS and TT, shift setup, removal and the `scan_in` port buffers, which failed on run 07, now pass.
 - The shift-mode constraints hold the resets released, which removed the shift setup and removal misses of the whole run; `sdc`, `constrained` and `exceptions` pass on run 07's database with the present constraints.
@@ -25,13 +27,13 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing on the frozen RTL, routed (run 11): `core_clk` setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF. The worst paths are the egress read-pointer select, whose 117-load net takes 304 ps, and the combine, where 93 ps of skew between gated branches meets a loop that launches a failing path of its own. Most failing groups launch with hundreds of picoseconds to spare (`runs/excerpts/11-skew-groups.txt`), and the routed ECO, with later clocks on nine gated branches, took setup to -17.6 ps in the resizer's view, the rest all in the combine's loop; its detailed route has run out of memory so far.
-- `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports; the routed ECO found 56 nets over the limit on its own extraction and buffered them (68 buffers), not yet routed; run 07 had 1,673 and six `scan_in` ports with no buffer, which the stitching stage now buffers.
-- The `core_clk` tree: 85.6 ps of register skew on run 11's routed design against 80 ps, with the mean insertion delay now within its 350 ps (347.6 ps); run 07 had 359.8 ps and 94.3 ps (`runs/excerpts/11-clock-trees.txt`). The lane trees meet both targets.
+- Timing. At global route of run 15, with the present RTL and flow: not yet ended when this was written. After its tree, setup was -37.7 ps on 288 endpoints and hold +3.1 ps, against -48.1 ps for the frozen RTL (run 12); the egress select has left the failing paths and the combine's `latest_differences` with it, and the worst paths now run from the coarse exponent into the combine's bank registers, whose gates are clocked about 60 ps earlier. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
+- `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports. The tree stage now repairs 20% below the limit and the global-route stage repairs slew and capacitance on the routed estimate (32 nets in run 13, 62 in run 14); no routed figure yet.
+- The `core_clk` tree: the registers' late clock arrival at SS spread over 89.4 ps after the tree of run 12 (placement parasitics, `runs/excerpts/12-gate-branches.txt`), and the own check read 85.6 ps of register skew on run 11's routed design, against 80 ps. The mean insertion delay after the tree was 373.5 ps (run 12) and 388.5 ps (run 15) on placement parasitics, against 350 ps; run 11's routed tree read 347.6 ps. The small gated branches hang late on the tree. The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
+The figures below name their runs. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
 
 ## Targets
 
@@ -40,12 +42,12 @@ The figures below name their runs. Run 11 routed run 10's global route with `flo
 | Combined PRB interval | 8.0 core cycles | 7.99 | bench `workload` |
 | Latency, last partner's /T/ to first PRB byte | 24 core cycles | 24 | bench `workload` and `lane_reset` |
 | Elastic buffer peak fill at distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
-| `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -5.3 ps | run 05 |
-| `core_clk` setup after the tree | 0 ps | -88.2 ps (run 07), -47.6 ps (run 10) | runs 07, 10 |
-| `core_clk` setup at global route, before repair | 0 ps | -161.0 ps (run 07), -121.2 ps (run 09) | runs 07, 09 |
+| `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -14.4 ps (run 15), -7.3 ps (run 12), -5.3 ps (run 05) | runs 15, 12, 05 |
+| `core_clk` setup after the tree | 0 ps | -37.7 ps (run 15), -48.1 ps (run 12, frozen RTL), -47.6 ps (run 10) | runs 15, 12, 10 |
+| `core_clk` setup at global route, before repair | 0 ps | -157.7 ps (run 12), -121.2 ps (run 09) | runs 12, 09 |
 | `core_clk` setup and hold at global route, after repair | 0 ps | -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 09, 10 |
 | `core_clk` setup and hold, routed, extracted | 0 ps | -104.5 ps, -3.0 ps at FF (flow and sign-off's timing reports, run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 11, 07 |
-| `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | -17.6 ps, not yet routed | run 11 |
+| `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | -17.6 ps, not routed, with later clocks on nine gated branches that the skew target does not allow | run 11 |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
 | `rx_clkN` setup | 0 ps | more than +1,170 ps | run 07 |
 | Global route overflow | 0 | 0 | runs 07, 10 |
@@ -54,6 +56,7 @@ The figures below name their runs. Run 11 routed run 10's global route with `flo
 | Clock-pin slew | 60 ps at TT | within the limit (run 11, sign-off `clocks`); 75.4 ps (run 07, sign-off) | runs 11, 07 |
 | Power, sustained workload at SS | none set | 73.2 mW | run 07, sign-off `power` |
 | Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 347.6 ps, 85.6 ps (run 11); 359.8 ps, 94.3 ps (run 07) | routed, `scripts/clock_tree_report.tcl` |
+| Mean insertion delay of `core_clk` after the tree, placement parasitics | 350 ps | 388.5 ps (run 15), 373.5 ps (run 12) | tree stage report |
 | Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 165.3 ps, 31.1 ps at worst | run 11, routed |
 | Starting utilization | 52% | 51.87% | run 05 floorplan |
 | Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |

@@ -309,3 +309,10 @@ These branches are not reached.
      - The header format probe sends a payload size one PRB short, which the parser drops by another branch.
    * - ``tag_queue``, removal of an entry other than the head in the cycle of an insertion below that entry
      - The merge pops the head that it compared, and a lane that keeps the ascending key order never inserts below its head.
+
+Changes after the freeze
+------------------------
+
+Each RTL change after the freeze must pass the twelve runs unchanged. A change that is meant to keep the cycle behaviour of a unit exactly is also compared with the frozen unit where a comparison exists.
+
+``make lockstep`` runs the combine beside the combine of the freeze commit (6290438), both fed from one random stream for eight seeds of one million cycles each. The stream keeps the interface chapter's rule that ``in_valid`` returns no sooner than four cycles later, holds each partner lane's exponent into the cycle after ``in_valid``, and mixes random, held and saturating data, gains of 0 and 0xFFF, and random resets. ``out_valid`` and ``out_last`` are compared in every cycle, and ``out_prb`` from the first ``out_valid`` after each reset on, since both versions load it with pipeline contents during reset. ``make lockstep-bad`` plants a fault (the coarse exponent loaded a stage late) and must fail. ``test_enable`` is held low, so the comparison says nothing about scan mode, and the egress change has no such comparison: it rests on the twelve runs alone.

@@ -91,6 +91,8 @@ Global route of run 14
 
 Before repair, setup was -275.2 ps on 2,131 endpoints and hold -14.1 ps, the worst on a reorder buffer's read register behind one net of 880 ps slew; the electrical repair found 62 nets over the slew limit. The timing repair ended at -56.9 ps in its own view (77 endpoints, the bank registers again). After legalization and the incremental route, the same database read -376.8 ps on 680 endpoints, and hold -39.5 ps on 125, the worst on parser paths from the lane reset's core-side register, through a ``BUFx2`` left driving 59.7 fF and a ``NAND2x1`` of 478 ps. The nets that the repair adds or changes carry placement estimates until they are routed, and a few came out of the incremental route far longer. ``flow/global_route.tcl`` now runs the whole repair a second time on the new routes.
 
+That second pass was tried on run 14's database in a session of its own, with the procedure of the committed script (``excerpts/14-second-repair-pass.txt``). The electrical repair found 30 nets over the slew limit and the timing repair ended at -69.2 ps in its own view; after legalization and the incremental route, setup read -72.2 ps on 702 endpoints and hold +10.0 ps, so the routed result now agrees with the repair's view within 3 ps. The worst paths are the combine's bank registers and lane 2's tag-queue entries. The pass took 42 minutes on 7 threads, most of it in the timing repair.
+
 Stage times
 -----------
 

@@ -93,6 +93,11 @@ Before repair, setup was -275.2 ps on 2,131 endpoints and hold -14.1 ps, the wor
 
 That second pass was tried on run 14's database in a session of its own, with the procedure of the committed script (``excerpts/14-second-repair-pass.txt``). The electrical repair found 30 nets over the slew limit and the timing repair ended at -69.2 ps in its own view; after legalization and the incremental route, setup read -72.2 ps on 702 endpoints and hold +10.0 ps, so the routed result now agrees with the repair's view within 3 ps. The worst paths are the combine's bank registers and lane 2's tag-queue entries. The pass took 42 minutes on 7 threads, most of it in the timing repair.
 
+Global route of run 15
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 15 ran the committed global-route stage with both repair passes. Before repair, setup was -95.3 ps on 2,342 endpoints and hold -6.8 ps on 9, the best start of any run at this stage (run 12: -157.7 ps, run 10: -140.8 ps). The first pass buffered 90 nets over the slew limit, ended its timing repair at -51.6 ps in its own view (134 endpoints, the bank registers) and added 350 hold buffers; once the changed nets were routed, setup read -303.3 ps on 704 endpoints and hold -102.9 ps on 303, the same loss as in run 14. The second pass was still running when this record was written, 70 minutes into the stage.
+
 Stage times
 -----------
 
@@ -151,7 +156,7 @@ Stage times
      - stopped
      - 1,726
      - 3,838
-     - running
+     - second pass running
      - 6.6
 
 Runs 12 to 14 ran beside each other on 7 and 8 threads, and run 15 on 8 beside run 14 and the testbench builds, so the times are those of a shared machine.

@@ -150,3 +150,21 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not run
      - 19,722
      - 133,780
+   * - :doc:`12-rebuild-and-retiming` (run 14, second pass)
+     - global route, second repair pass in a session of its own
+     - -72.2
+     - -14,056
+     - +10.0
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - :doc:`12-rebuild-and-retiming` (run 15)
+     - global route, first of two repair passes (the second still running)
+     - -303.3 after the first pass (-95.3 before repair, -37.7 after the tree)
+     - not measured
+     - -102.9 after the first pass
+     - 0
+     - not run
+     - 19,566 after the tree
+     - 131,531 after the tree

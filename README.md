@@ -8,7 +8,7 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. Run 15's global route, the first with the repair run twice, had not ended when this was written. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
+The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. At global route with repair, the present RTL reads -72.2 ps of setup on 702 endpoints and +10.0 ps of hold (run 14 with the second repair pass); run 15, the better placement and tree, read -95.3 ps before repair and was in its second repair pass when this was written. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
 
 Run 11 was routed in detail with no violation. On its extracted parasitics `core_clk` setup missed by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks passed; `clocks` found every clock pin within its limits; `slack` was open on func setup at SS and hold at FF alone, and `electrical` on slew alone. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
@@ -17,17 +17,18 @@ Closed:
 - Detailed routing of the frozen RTL (run 11): no violation, in 2 h 39 min on 8 threads at a peak of 41.8 GB, with jemalloc as the allocator; with the C library's allocator the router was on course to exceed the machine's memory.
 - On run 11's routed design, with the sign-off command's SS and FF parasitics: every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 58.3 ps and 159.6 ps), the `core_clk` mean insertion delay 347.6 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (8.83%).
 - Clock-pin slew (`clocks`): every clock pin of run 11's routed design within the limits in the sign-off run, with the 40 um cluster diameter of the tree; run 07 had 47 pins over 60 ps at TT.
-- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passed on the frozen RTL: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered. The same run on the present RTL had not ended when this was written.
+- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passed on the frozen RTL: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered. On the present RTL, `signoff run --only lock,design,bench,coverage,mutants` passed `lock`, `design` and `bench` (19 of 19 items) and was still in `mutants` when this was written.
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
 - On run 11's routed design, in its sign-off run: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` and `ir` pass, as they did on run 07's (73.2 mW; 1.95% of drop on VDD and 1.80% on VSS there); hold at SS and TT, shift setup, removal and the `scan_in` port buffers, which failed on run 07, now pass.
 - The shift-mode constraints hold the resets released, which removed the shift setup and removal misses of the whole run; `sdc`, `constrained` and `exceptions` pass on run 07's database with the present constraints.
 - Scan: twelve chains stitched by clock branch after placement (`flow/stitch.tcl`), each `scan_in` behind a buffer, and the shift simulation through every chain (`make scan-sim`) passes on the routed netlists of runs 07 and 11 and fails on two planted faults (`make scan-sim-bad`).
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.
 - Global-route repair runs to its end (run 09: -121.2 ps before, -75.4 ps after, hold -1.8 ps), since the incremental session that stopped it with GRT-0228 now opens only around legalization.
+- The global-route stage repairs twice, and the second pass brings the routed result back to the repair's own view (run 14: -376.8 ps after one pass, -72.2 ps after two, against -69.2 ps in the repair's view; hold from -39.5 ps to +10.0 ps).
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing. At global route of run 15, with the present RTL and flow: not yet ended when this was written. After its tree, setup was -37.7 ps on 288 endpoints and hold +3.1 ps, against -48.1 ps for the frozen RTL (run 12); the egress select has left the failing paths and the combine's `latest_differences` with it, and the worst paths now run from the coarse exponent into the combine's bank registers, whose gates are clocked about 60 ps earlier. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
+- Timing. At global route, with the present RTL: -72.2 ps on 702 endpoints and hold +10.0 ps after two repair passes (run 14, `runs/excerpts/14-second-repair-pass.txt`), the worst in the combine's bank registers and lane 2's tag queue; run 15 read -95.3 ps before repair, -51.6 ps in its first repair's view and -303.3 ps (hold -102.9 ps) once that repair's nets were routed, and its second pass had not ended when this was written. After its tree, setup was -37.7 ps on 288 endpoints and hold +3.1 ps, against -48.1 ps for the frozen RTL (run 12); the egress select has left the failing paths and the combine's `latest_differences` with it, and the worst paths now run from the coarse exponent into the combine's bank registers, whose gates are clocked about 60 ps earlier. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
 - `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports. The tree stage now repairs 20% below the limit and the global-route stage repairs slew and capacitance on the routed estimate (32 nets in run 13, 62 in run 14); no routed figure yet.
 - The `core_clk` tree: the registers' late clock arrival at SS spread over 89.4 ps after the tree of run 12 (placement parasitics, `runs/excerpts/12-gate-branches.txt`), and the own check read 85.6 ps of register skew on run 11's routed design, against 80 ps. The mean insertion delay after the tree was 373.5 ps (run 12) and 388.5 ps (run 15) on placement parasitics, against 350 ps; run 11's routed tree read 347.6 ps. The small gated branches hang late on the tree. The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
@@ -44,8 +45,8 @@ The figures below name their runs. Run 15 ran the flow scripts of commit daa3a38
 | Elastic buffer peak fill at distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
 | `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -14.4 ps (run 15), -7.3 ps (run 12), -5.3 ps (run 05) | runs 15, 12, 05 |
 | `core_clk` setup after the tree | 0 ps | -37.7 ps (run 15), -48.1 ps (run 12, frozen RTL), -47.6 ps (run 10) | runs 15, 12, 10 |
-| `core_clk` setup at global route, before repair | 0 ps | -157.7 ps (run 12), -121.2 ps (run 09) | runs 12, 09 |
-| `core_clk` setup and hold at global route, after repair | 0 ps | -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 09, 10 |
+| `core_clk` setup at global route, before repair | 0 ps | -95.3 ps (run 15), -157.7 ps (run 12), -121.2 ps (run 09) | runs 15, 12, 09 |
+| `core_clk` setup and hold at global route, after repair | 0 ps | -72.2 ps, +10.0 ps (run 14, two passes); -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 14, 09, 10 |
 | `core_clk` setup and hold, routed, extracted | 0 ps | -104.5 ps, -3.0 ps at FF (flow and sign-off's timing reports, run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 11, 07 |
 | `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | -17.6 ps, not routed, with later clocks on nine gated branches that the skew target does not allow | run 11 |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |

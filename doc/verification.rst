@@ -255,8 +255,17 @@ The figures come from ``signoff run signoff/guava_ulc.toml --only mutants`` with
    * - the same probes, with the burst judged from the output stages and no taps (the present bench)
      - 28 of 30 (93.3%), one more proved equivalent
      - 20 of 20 (100%), two more proved equivalent
+   * - the present bench, RTL of commit a915528 (egress select copies and the combine's clock gates)
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
 
 Each probe was also run on the mutant that it was written for: the configuration drop probe on a copy of the RTL whose carry of ``CONFIG_DROPS_3`` is never set (CONFIG_DROPS_3 rose by 8 over 520 messages without commands), the range probe on a range clear in slot group 0xA of lane 3 that also clears the slots below the range (packet matches no combination of the lanes that sent it), the tail probe on the core reset that does not reach lane 1's receiver (EB_STATUS of lane 1 reads 00000001), the idle probe's tagged section on lane 0's 802.1Q EtherType stuck at no match (the section left 2133 core cycles after its last partner), and the expiry probe on the expiry flag of lane 3's third tag entry, which then takes the flag of the entry below (a section left 225.8 ns after the one before).
+
+The RTL changes after the freeze change the draw. On the RTL of commit a915528 three mutants survive, and no better test for them has been written yet:
+
+- ``counter_bank``, the value loaded into ``carry`` under ``rst | clear[i]`` stuck at 0. That value is already 0, so this mutant may be equivalent. It was not proved so.
+- ``reset_sync`` of lane 1's receiver, ``!rst_n_in`` stuck at 0 in ``rst_out``, which leaves the lane's reset released whenever ``test_mode`` is high. The test-mode probe of ``lane_reset`` raises ``test_mode`` only at the end of a reset, so a test must hold ``test_mode`` high with a lane reset asserted and see that lane's traffic dropped.
+- ``bit_sync`` stage 1 of bit 1 of lane 1's read-pointer Gray code into the write side, stuck at 1. The write side then sees a wrong read pointer, which matters only near a full buffer, and no run fills an elastic buffer beyond one word (see Coverage).
 
 The second collision round was added for a mutant that never marks slot 127 of lane 0 as occupied, which one round missed with the seed of ``stalls``, because a round does not probe the slots that it reads while the output is blocked or the slots of the late sections between its five.
 

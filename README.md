@@ -17,7 +17,7 @@ Closed:
 - Detailed routing of the frozen RTL (run 11): no violation, in 2 h 39 min on 8 threads at a peak of 41.8 GB, with jemalloc as the allocator; with the C library's allocator the router was on course to exceed the machine's memory.
 - On run 11's routed design, with the sign-off command's SS and FF parasitics: every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 58.3 ps and 159.6 ps), the `core_clk` mean insertion delay 347.6 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (8.83%).
 - Clock-pin slew (`clocks`): every clock pin of run 11's routed design within the limits in the sign-off run, with the 40 um cluster diameter of the tree; run 07 had 47 pins over 60 ps at TT.
-- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passed on the frozen RTL: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered. On the present RTL, `signoff run --only lock,design,bench,coverage,mutants` passed `lock`, `design` and `bench` (19 of 19 items) and was still in `mutants` when this was written.
+- The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passed on the frozen RTL: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered. On the present RTL (commit a915528) the same run passes: 27 of 30 mutants caught (90%), 20 of 20 in control logic, 99.17% of lines and 98.03% of branches. Its three survivors have no better test yet (`doc/verification.rst`, Mutants).
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
 - On run 11's routed design, in its sign-off run: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` and `ir` pass, as they did on run 07's (73.2 mW; 1.95% of drop on VDD and 1.80% on VSS there); hold at SS and TT, shift setup, removal and the `scan_in` port buffers, which failed on run 07, now pass.
 - The shift-mode constraints hold the resets released, which removed the shift setup and removal misses of the whole run; `sdc`, `constrained` and `exceptions` pass on run 07's database with the present constraints.
@@ -65,8 +65,8 @@ The figures below name their runs. Run 15 ran the flow scripts of commit daa3a38
 | Gray bus spread and delay, SS and FF | 100 ps, 700 ps | 58.3 ps, 159.6 ps | run 11, routed, `scripts/gray_bus_report.tcl` |
 | Static IR drop | 2% per rail | 1.95% VDD, 1.80% VSS | run 07, sign-off `ir` |
 | Scan chains | shift through every chain | 12 of 12 | `make scan-sim` on the routed netlist of run 11 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20) | `signoff run --only bench,coverage,mutants`, RTL of commit 6290438 with the present bench |
-| Line and branch coverage | 90% | 99.16%, 98.0% | same run |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 100% (20 of 20); 93.3% and 100% on the frozen RTL | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit a915528 with the present bench |
+| Line and branch coverage | 90% | 99.17%, 98.03% | same run |
 
 ## Layout of the repository
 

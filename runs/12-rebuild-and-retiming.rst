@@ -96,7 +96,7 @@ That second pass was tried on run 14's database in a session of its own, with th
 Global route of run 15
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 15 ran the committed global-route stage with both repair passes. Before repair, setup was -95.3 ps on 2,342 endpoints and hold -6.8 ps on 9, the best start of any run at this stage (run 12: -157.7 ps, run 10: -140.8 ps). The first pass buffered 90 nets over the slew limit, ended its timing repair at -51.6 ps in its own view (134 endpoints, the bank registers) and added 350 hold buffers; once the changed nets were routed, setup read -303.3 ps on 704 endpoints and hold -102.9 ps on 303, the same loss as in run 14. The second pass was still running when this record was written, 70 minutes into the stage.
+Run 15 ran the committed global-route stage with both repair passes. Before repair, setup was -95.3 ps on 2,342 endpoints and hold -6.8 ps on 9, the best start of any run at this stage (run 12: -157.7 ps, run 10: -140.8 ps). The first pass buffered 90 nets over the slew limit, ended its timing repair at -51.6 ps in its own view (134 endpoints, the bank registers) and added 350 hold buffers; once the changed nets were routed, setup read -303.3 ps on 704 endpoints and hold -102.9 ps on 303, the same loss as in run 14. The second pass buffered 37 nets, ended at -54.0 ps in its own view and added 397 hold buffers, and after its incremental route setup read -55.0 ps on 404 endpoints (TNS -4.7 ns) and hold +0.4 ps with no failing endpoint (``excerpts/15-global-route.txt``). The worst paths are the coarse exponent's into the combine's bank registers (-55.0 ps) and into ``latest_differences`` (-41.5 ps): the bank branches are the next pair to bring onto one clock, and the sum stage itself has no slack to spare. That is not near enough to start the detailed route, which takes close to three hours and the whole machine. The stage took 115 minutes, two thirds of it in the two timing repairs.
 
 Stage times
 -----------
@@ -156,7 +156,7 @@ Stage times
      - stopped
      - 1,726
      - 3,838
-     - second pass running
+     - 6,905
      - 6.6
 
 Runs 12 to 14 ran beside each other on 7 and 8 threads, and run 15 on 8 beside run 14 and the testbench builds, so the times are those of a shared machine.

@@ -160,11 +160,11 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not measured
      - not measured
    * - :doc:`12-rebuild-and-retiming` (run 15)
-     - global route, first of two repair passes (the second still running)
-     - -303.3 after the first pass (-95.3 before repair, -37.7 after the tree)
-     - not measured
-     - -102.9 after the first pass
+     - global route with two repair passes
+     - -55.0 (-95.3 before repair, -37.7 after the tree)
+     - -4,704
+     - +0.4
      - 0
      - not run
-     - 19,566 after the tree
-     - 131,531 after the tree
+     - 19,789
+     - 133,562

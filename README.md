@@ -8,7 +8,7 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. At global route with repair, the present RTL reads -72.2 ps of setup on 702 endpoints and +10.0 ps of hold (run 14 with the second repair pass); run 15, the better placement and tree, read -95.3 ps before repair and was in its second repair pass when this was written. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
+The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. At global route with both repair passes, the present RTL reads -55.0 ps of setup on 404 endpoints and +0.4 ps of hold (run 15, `runs/excerpts/15-global-route.txt`), the worst paths all in the combine's bank and difference registers; that is short of the timing that detailed routing should start from, so no detailed route was started. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
 
 Run 11 was routed in detail with no violation. On its extracted parasitics `core_clk` setup missed by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks passed; `clocks` found every clock pin within its limits; `slack` was open on func setup at SS and hold at FF alone, and `electrical` on slew alone. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
@@ -28,7 +28,7 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing. At global route, with the present RTL: -72.2 ps on 702 endpoints and hold +10.0 ps after two repair passes (run 14, `runs/excerpts/14-second-repair-pass.txt`), the worst in the combine's bank registers and lane 2's tag queue; run 15 read -95.3 ps before repair, -51.6 ps in its first repair's view and -303.3 ps (hold -102.9 ps) once that repair's nets were routed, and its second pass had not ended when this was written. After its tree, setup was -37.7 ps on 288 endpoints and hold +3.1 ps, against -48.1 ps for the frozen RTL (run 12); the egress select has left the failing paths and the combine's `latest_differences` with it, and the worst paths now run from the coarse exponent into the combine's bank registers, whose gates are clocked about 60 ps earlier. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
+- Timing. At global route, with the present RTL and flow: setup -55.0 ps on 404 endpoints (TNS -4.7 ns) and hold +0.4 ps after both repair passes (run 15, `runs/excerpts/15-global-route.txt`), the worst from the combine's coarse exponent into its bank and difference registers; run 14 read -72.2 ps on 702. Run 15 started the repair from -95.3 ps and read -303.3 ps after its first pass once the changed nets were routed. After its tree, setup was -37.7 ps on 288 endpoints and hold +3.1 ps, against -48.1 ps for the frozen RTL (run 12); the egress select has left the failing paths and the combine's `latest_differences` with it, and the worst paths now run from the coarse exponent into the combine's bank registers, whose gates are clocked about 60 ps earlier. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
 - `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports. The tree stage now repairs 20% below the limit and the global-route stage repairs slew and capacitance on the routed estimate (32 nets in run 13, 62 in run 14); no routed figure yet.
 - The `core_clk` tree: the registers' late clock arrival at SS spread over 89.4 ps after the tree of run 12 (placement parasitics, `runs/excerpts/12-gate-branches.txt`), and the own check read 85.6 ps of register skew on run 11's routed design, against 80 ps. The mean insertion delay after the tree was 373.5 ps (run 12) and 388.5 ps (run 15) on placement parasitics, against 350 ps; run 11's routed tree read 347.6 ps. The small gated branches hang late on the tree. The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
@@ -46,7 +46,7 @@ The figures below name their runs. Run 15 ran the flow scripts of commit daa3a38
 | `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -14.4 ps (run 15), -7.3 ps (run 12), -5.3 ps (run 05) | runs 15, 12, 05 |
 | `core_clk` setup after the tree | 0 ps | -37.7 ps (run 15), -48.1 ps (run 12, frozen RTL), -47.6 ps (run 10) | runs 15, 12, 10 |
 | `core_clk` setup at global route, before repair | 0 ps | -95.3 ps (run 15), -157.7 ps (run 12), -121.2 ps (run 09) | runs 15, 12, 09 |
-| `core_clk` setup and hold at global route, after repair | 0 ps | -72.2 ps, +10.0 ps (run 14, two passes); -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 14, 09, 10 |
+| `core_clk` setup and hold at global route, after repair | 0 ps | -55.0 ps, +0.4 ps (run 15); -72.2 ps, +10.0 ps (run 14, two passes); -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 15, 14, 09, 10 |
 | `core_clk` setup and hold, routed, extracted | 0 ps | -104.5 ps, -3.0 ps at FF (flow and sign-off's timing reports, run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 11, 07 |
 | `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | -17.6 ps, not routed, with later clocks on nine gated branches that the skew target does not allow | run 11 |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing_report.tcl
 
-read_db $out/eco.odb
+read_db $out/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl

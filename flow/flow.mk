@@ -1,10 +1,13 @@
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
 GRT_REPAIR ?= 1
+# the routed database that the filler and final stages start from: eco (repaired and routed again)
+# or route (the detailed route as it came out, with no repair on routed parasitics)
+FINISH_FROM ?= eco
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*_pkg.sv rtl/*.sv | awk '!seen[$$0]++')
 FLOW_TIME = /usr/bin/time -f "%e s, %M kB"
 
-export FLOW_DIR FLOW_THREADS GRT_REPAIR
+export FLOW_DIR FLOW_THREADS GRT_REPAIR FINISH_FROM
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 
@@ -59,7 +62,7 @@ $(eval $(call flow_digest,global_route,$(FLOW_DIR)/cts.odb flow/global_route.tcl
 $(eval $(call flow_digest,detail_route,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
 $(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/useful_skew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
-$(eval $(call flow_digest,finish,$(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,finish,$(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))
 
 $(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt &: $(FLOW_DIR)/synth.md5

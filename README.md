@@ -97,7 +97,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make model` | the Murphi models of the merge ordering (outside CI) |
 | `make place` | synthesis, scan flop swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make floorcheck` | the floorplan and scan check on the placed database |
-| `make stitch`, `make cts`, `make global_route`, `make route`, `make eco`, `make eco_route`, `make finish`, `make gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing with repair, detailed routing, repair on the routed database (later clocks for gated branches that launch with slack to spare, then slew, setup and hold repair) with new guides for the touched nets, the whole design's detailed route again from guides, filler and final database, GDS |
+| `make stitch`, `make cts`, `make global_route`, `make route`, `make eco`, `make eco_route`, `make finish`, `make gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing with repair, detailed routing, repair on the routed database (later clocks for gated branches that launch with slack to spare, then slew, setup and hold repair) with new guides for the touched nets, the whole design's detailed route again from guides, filler and final database, GDS. `make finish FINISH_FROM=route` fills the detailed route as it came out, with no repair on routed parasitics |
 | `make signoff` | the whole flow to GDS, then `signoff run` in every mode, the own checks and the shift simulation, with the time of each stage |
 | `make own-checks`, `make scan-sim` | the project's own measurements (`doc/own_checks.rst`) |
 

@@ -5,7 +5,7 @@ BUILD := build
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint test bench model-test cases model ci early floorcheck signoff clean lockstep lockstep-bad
+.PHONY: all lint test bench unit unit-mutants model-test cases model ci early floorcheck signoff clean lockstep lockstep-bad
 
 all: test
 
@@ -14,6 +14,13 @@ lint:
 
 bench:
 	bash tb/run_bench.sh
+
+unit:
+	bash scripts/unit_tests.sh
+
+# the mutants that the full-chip bench leaves, on copies of their units
+unit-mutants:
+	bash scripts/unit_mutants.sh
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -29,7 +36,7 @@ lockstep-bad:
 cases:
 	python3 model/make_cases.py --out tests/cases
 
-test: model-test bench
+test: model-test unit bench
 
 include flow/flow.mk
 include scripts/own_checks.mk

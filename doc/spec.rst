@@ -162,7 +162,7 @@ Lane receiver
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-The buffer holds 8 words. The write side writes one word in each lane cycle in which ``lane_rx`` has one, and cannot stall. A write into a full buffer is dropped and raises an overflow event, which reaches the core domain through a toggle and a ``bit_sync`` and is counted in ``EB_STATUS``. The 4-bit write and read pointers cross in Gray code through ``bit_sync`` stages. The read side presents a registered word to the parser and advances when the parser takes it. Its fill (synchronized write pointer minus read pointer) is tracked as a peak in ``EB_STATUS``. The core domain reads faster than the lane writes (1,062.5 MHz against 390.6 MHz), so the fill is set by the synchronizer delay and the parser's holds, and stays at 4 words or fewer in normal operation.
+The buffer holds 8 words. The write side writes one word in each lane cycle in which ``lane_rx`` has one, and cannot stall. A write into a full buffer is dropped and raises an overflow event, which reaches the core domain through a toggle and a ``bit_sync`` and is counted in ``EB_STATUS``. The 4-bit write and read pointers cross in Gray code through ``bit_sync`` stages. The read side presents a registered word to the parser and advances when the parser takes it. The presented word is held outside the 8 entries, so a stalled reader holds 9 words in all. Its fill (synchronized write pointer minus read pointer) is tracked as a peak in ``EB_STATUS``. The core domain reads faster than the lane writes (1,062.5 MHz against 390.6 MHz), so the fill is set by the synchronizer delay and the parser's holds, and stays at 4 words or fewer in normal operation.
 
 Parser
 ~~~~~~

@@ -261,15 +261,17 @@ The figures come from ``signoff run signoff/guava_ulc.toml --only mutants`` with
 
 Each probe was also run on the mutant that it was written for: the configuration drop probe on a copy of the RTL whose carry of ``CONFIG_DROPS_3`` is never set (CONFIG_DROPS_3 rose by 8 over 520 messages without commands), the range probe on a range clear in slot group 0xA of lane 3 that also clears the slots below the range (packet matches no combination of the lanes that sent it), the tail probe on the core reset that does not reach lane 1's receiver (EB_STATUS of lane 1 reads 00000001), the idle probe's tagged section on lane 0's 802.1Q EtherType stuck at no match (the section left 2133 core cycles after its last partner), and the expiry probe on the expiry flag of lane 3's third tag entry, which then takes the flag of the entry below (a section left 225.8 ns after the one before).
 
-The RTL changes after the freeze change the draw. On the RTL of commit a915528 three mutants survive, and no better test for them has been written yet:
+The RTL changes after the freeze change the draw. On the RTL of commit a915528 three mutants survive the twelve runs. The sign-off command counts the twelve runs alone, so its figures above still count all three. ``make unit-mutants`` applies each of them to a copy of its unit and shows it caught by a unit bench (see Unit tests) or proved equivalent.
 
-- ``counter_bank``, the value loaded into ``carry`` under ``rst | clear[i]`` stuck at 0. That value is already 0, so this mutant may be equivalent. It was not proved so.
-- ``reset_sync`` of lane 1's receiver, ``!rst_n_in`` stuck at 0 in ``rst_out``, which leaves the lane's reset released whenever ``test_mode`` is high. The test-mode probe of ``lane_reset`` raises ``test_mode`` only at the end of a reset, so a test must hold ``test_mode`` high with a lane reset asserted and see that lane's traffic dropped.
-- ``bit_sync`` stage 1 of bit 1 of lane 1's read-pointer Gray code into the write side, stuck at 1. The write side then sees a wrong read pointer, which matters only near a full buffer, and no run fills an elastic buffer beyond one word (see Coverage).
+- ``counter_bank``, the value loaded into ``carry`` under ``rst | clear[i]`` stuck at 0. After ``read_slang`` and ``proc`` that value is the constant 0 on the multiplexer in front of each ``carry`` flop, so the mutant is the design itself. It is proved equivalent with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct`` and ``equiv_status -assert`` after ``clk2fflogic``, both copies with the clock gate cell model), and all 3,744 equivalence cells are proved. The proof holds from any start in which both copies hold the same state. The same proof on the carry loaded as 1 leaves the 37 ``carry`` bits unproved and fails, and the ``counter_bank`` bench catches that copy in its fourth cycle, where a counter reads 0x200 right after the reset.
+- ``reset_sync`` of lane 1's receiver, ``!rst_n_in`` stuck at 0 in ``rst_out``, which leaves the lane's reset released whenever ``test_mode`` is high. The ``reset_sync`` bench catches it at its first raw assertion in test mode (``rst_out`` 0, expected 1).
+- ``bit_sync`` stage 1 of bit 1 of lane 1's read-pointer Gray code into the write side, stuck at 1. In the copy the ``d`` input of that bit is tied to 1, so stage 1 holds 1 from the first lane edge on. The ``elastic_buffer`` bench catches it in its first fill to full, with the read pointer at 0. The write side took 3 words too many, ``rd_fill`` read 9, no overflow event came, and words came out of order.
+
+The script copies ``rtl/`` into ``build/unit/mutants``, applies each change with ``sed`` and stops unless the pattern matches exactly one line. A mutant counts as caught only when its bench runs and reports its own failure, so a copy that does not build fails the script. The three benches pass on the unchanged RTL (``make unit``).
 
 The second collision round was added for a mutant that never marks slot 127 of lane 0 as occupied, which one round missed with the seed of ``stalls``, because a round does not probe the slots that it reads while the output is blocked or the slots of the late sections between its five.
 
-These mutants survive, for the reasons given.
+The twelve runs still miss the last two, for the reasons given.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +281,26 @@ These mutants survive, for the reasons given.
    * - ``reset_sync`` of lane 1's reset gives no reset while ``test_mode`` is high
      - The core side flushes the lane's words for the whole lane reset through its own synchronizer, which ``test_mode`` does not bypass, and in test mode the open clock gates rewrite every elastic buffer entry, so no output shows the change. The test mode probe now lets the receiver take a start one lane edge before the release and still passes on this mutant. Test mode has no function to check beyond the scan shift simulation.
    * - bit 1 of lane 1's read pointer stuck at 1 in the lane clock domain
-     - The write side uses the read pointer only for its full flag, and a wrong bit 1 raises a false full flag only when the write side sees 5 or 7 words in the buffer. The read side takes a word in nearly every core cycle, and the longest hold of the parser, the commit of four late tags, leaves about three words behind the pointers' synchronizer delay. No run has been shown to reach 5.
+     - The write side uses the read pointer only for its full flag. While bit 1 of the read pointer is 0 (positions 0, 1, 6, 7, 8, 9, 14 and 15), the write side sees the pointer 1 or 3 positions ahead, which holds the full flag back and lets the lane overwrite unread words, or 1 or 3 behind, which raises a false full flag. A false full flag needs 5 or 7 words in the buffer, and an overwrite needs 8. The read side takes a word in nearly every core cycle, and the longest hold of the parser, the commit of four late tags, leaves about three words behind the pointers' synchronizer delay. No run has been shown to reach 5.
+
+Unit tests
+~~~~~~~~~~
+
+``tests/unit/`` holds a self-checking bench for each of ``reset_sync``, ``elastic_buffer`` and ``counter_bank``, written from the design specification and the interface chapter. ``make unit`` builds each with Icarus and runs it, in about 12 seconds for the three, and ``make test`` and CI run it. A bench that cannot be built, or that ends without its PASS line, fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Checks
+   * - ``reset_sync``
+     - The bench steps a 2.56 ns clock itself. The output must assert as soon as the input falls, with no clock edge, and release on the second rising edge after the input rises, also after a second assertion has cut a release short. With ``test_mode`` high the output must follow the raw reset both ways with the clock stopped, and a change of ``test_mode`` must select the raw reset or the synchronizer output in each state in which the two differ. 4,000 cycles of random input and ``test_mode`` changes follow, checked after every change and every edge.
+   * - ``elastic_buffer``
+     - Lanes at 390.625 MHz and at 100 ppm above write against the 1.0625 GHz core clock, and lanes of 2.56 ns and 2.5597 ns against core clocks of 2.50 ns and 2.55 ns. At each of the 16 positions of the read pointer the reader stalls with one word presented and the lane writes 11 words in consecutive cycles. Exactly the first 8 must be kept, with 3 overflow events, ``rd_fill`` at 8 and the presented word held, and all 9 words must then come out once and in order. In streams with the reader stalled in stretches, every word must come out at most once, in order and intact in all 71 bits. A word may be dropped only when 8 accepted words were not yet taken two lane cycles before, at most 9 words may be held, and each drop must give one overflow event. A lane flush and a core reset with words held must discard them, and every word written from the first lane cycle after must come out. ``wr_gray`` and ``rd_gray`` must change in one bit by one step, except at a reset and at a flush of the read side.
+   * - ``counter_bank``
+     - 37 counters with 3-bit events, as in ``control``, with at most 4 events a cycle and reads in at most two cycles of three. These limits are stated only in the unit's RTL. The read limit is an average over the 128 cycles in which a low part can wrap, since the carry service needs 37 cycles without a read in that time. From ``control``'s state machine (read, not simulated), a configuration message executes at most four commands in consecutive cycles and the next message's first command comes at least five cycles after the last, so at most 60 of any 128 cycles read a counter. About 18,000 cycles of mixed event rates, clears, reads and resets are checked against a 32-bit count of each counter. A read returns, in the next cycle, the count before the events of its own cycle. A clear takes the events of its cycle, and 80 of the clears fall while a carry of the low part waits. Every counter reads 0 from the first cycle after a reset. Three counters are then taken past 2^32 and must wrap. Their high parts are preset through the hierarchy for this, since counting there takes 2^30 cycles.
+
+The presented word is held in the read side's own register, outside the 8 entries, so a stalled reader holds 9 words in all. The design specification now states this count. The counters of this unit wrap, and the saturating overflow count of ``EB_STATUS`` lies in ``control``, so no unit bench covers saturation. ``test_enable`` is held low, and so is ``test_mode`` outside the ``reset_sync`` bench.
 
 Coverage
 --------

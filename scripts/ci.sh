@@ -38,6 +38,8 @@ signoff_early() {
 }
 
 step model make model-test
+step unit make unit
+step unit-mutants make unit-mutants
 step signoff signoff_function
 step place make place THREADS=8
 step early signoff_early

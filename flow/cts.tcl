@@ -21,11 +21,20 @@ foreach inst [$block getInsts] {
 # register skew by a third against the builder's defaults. With a 60 um cluster diameter one leaf of the
 # combine's digit_clk took two groups of registers 145 um apart, whose clock pins reached 106 ps of slew
 # at SS; 40 um keeps every leaf under 65 ps. A BUFx24 root stopped global routing (GRT-0229).
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+# Clock buffers and clock gates are SLVT. With LVT the core tree of run 15 read 421.9 ps of mean arrival
+# and 128.3 ps of spread at its registers on placement parasitics, and with SLVT 361.4 ps and 91.6 ps
+# on the same placement (scripts/cts_trial.tcl); they add about 2,100 cells to the SLVT share.
+set icg [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $icg
+  }
+}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -distance_between_buffers 80
 # A BUFx24 on a long clock wire stopped global routing (GRT-0229) in two runs, so the largest buffer is barred.
-set_dont_use [get_lib_cells BUFx24_ASAP7_75t_L]
+set_dont_use [get_lib_cells BUFx24_ASAP7_75t_*]
 repair_clock_nets
 
 # the free clock net above the gate of a register, or its own leaf where it has no gate

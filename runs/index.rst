@@ -168,3 +168,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not run
      - 19,789
      - 133,562
+   * - :doc:`16-slvt-clock-tree`
+     - clock tree
+     - -31.6
+     - -4,511
+     - +4.1
+     - not run
+     - not run
+     - 19,545
+     - 131,316

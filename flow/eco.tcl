@@ -58,12 +58,16 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # gated branches whose registers miss setup, and launch with slack to spare, are clocked later
-# only where ECO_USEFUL_SKEW is 1: run 11's ECO delayed branches by about 80 ps, which takes the
-# register skew of core_clk past its 80 ps target
+# only where ECO_USEFUL_SKEW is 1: run 11's ECO delayed branches by about 80 ps, which took the
+# register skew of core_clk past its 80 ps target, so no delayed register is now clocked later than
+# the latest core_clk register was before
 set skewed {}
 if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
   source flow/useful_skew.tcl
-  set skewed [delay_gated_branches 20.0]
+  # the legalizer stops with a floating-point exception on a one-load insertion until it has placed
+  # once in the session (seen in the useful-skew trial of run 16); the database is legal
+  detailed_placement
+  set skewed [delay_gated_branches 20.0 [latest_register_arrival core_clk]]
 }
 write_text $out/eco_skew.txt "clock gate                                              registers  setup  launch   hold  chain\n[join $skewed \n]\n"
 puts "eco: [llength $skewed] gated branches delayed"

@@ -47,8 +47,27 @@ proc pin_slack {pin side} {
   return $slack
 }
 
-# returns one line for each branch delayed
-proc delay_gated_branches {margin} {
+# the latest clock arrival at SS of any register of a clock
+proc latest_register_arrival {clock} {
+  set latest 0.0
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  if {![llength $pins]} {
+    error "useful skew: no register clock pins on $clock"
+  }
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && ![string match *INF* $time]} {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  return $latest
+}
+
+# Returns one line for each branch delayed. With a ceiling (ps), no register of a delayed branch
+# is clocked later than it, and a branch whose allowance is under the smallest step (a BUFx12 and
+# a BUFx2, taken as 30 ps) is left alone; a ceiling at the latest register arrival of the clock
+# keeps the clock's register spread as it was.
+proc delay_gated_branches {margin {ceiling ""}} {
   set block [ord::get_db_block]
   set steps {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set lines {}
@@ -84,6 +103,19 @@ proc delay_gated_branches {margin} {
       continue
     }
     set allowed [expr {min(-$setup + $margin, $launch - $margin)}]
+    if {$ceiling ne ""} {
+      set branch_latest 0.0
+      foreach register $registers {
+        set time [get_property [get_pins $register/CLK] arrival_max_rise]
+        if {$time ne "" && ![string match *INF* $time]} {
+          set branch_latest [expr {max($branch_latest, $time)}]
+        }
+      }
+      set allowed [expr {min($allowed, $ceiling - $branch_latest)}]
+      if {$allowed < 30.0} {
+        continue
+      }
+    }
     set net [$gclk getNet]
     set loads {}
     foreach iterm [$net getITerms] {

@@ -75,3 +75,57 @@ The tree came out as the trial said: 91.7 ps of spread at the registers against 
 The worst endpoint is the same as in run 15, ``u_combine.g_bank[2].stored[26]``, from ``coarse_keep[0]``: launched at 356.3 ps and captured at 294.3 ps with the early derate, which is still about 60 ps against the path. By clock gate, the bank registers of lane 2 are the earliest of the combine (mean 344.9 ps) and those of lanes 0, 1 and 3 the latest (368.1 to 371.3 ps), with the difference registers at 361.4 ps and the products at 366.6 ps. In run 15's worst path at global route the product register was clocked 98 ps after lane 2's bank register; here the two branches' means are 22 ps apart, as the trial gave (about 25 ps).
 
 The second group of failing endpoints is new at the top: lane 3's tag-queue entry 1, from the parser's ``frame_id``, at -30.8 ps. Its path passes a hold buffer (``HB4xp67``, 68.9 ps) that the hold repair put on ``frame_id[1]``'s output, which also feeds a short path, and a ``BUFx24`` from the placement repair that drives 176 loads and adds about 150 ps with the gate after it. Both are for the repair at global route to undo, and the record below says whether it did.
+
+Global route
+------------
+
+The global-route stage (unchanged since run 15) took 116 minutes and routed with no overflow (``excerpts/16-global-route.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route (SS setup, FF hold, global-route parasitics)
+     - Run 15
+     - Run 16
+   * - before repair: setup WNS (ps), failing endpoints
+     - -95.3, 2,342
+     - -147.0, 2,354 (TNS -62.6 ns)
+   * - before repair: hold WNS (ps)
+     - -6.8
+     - -7.2 on ``core_clk``, -12.8 on ``rx_clk3``
+   * - first pass: nets over the slew limit, setup in the repair's view, hold buffers
+     - 90, -51.6 ps, 350
+     - 95, -43.8 ps, 368
+   * - after the first pass, routed again: setup, hold (ps)
+     - -303.3 on 704, -102.9
+     - -188.4 on 730, -42.6
+   * - second pass: nets over the slew limit, setup in the repair's view, hold buffers
+     - 37, -54.0 ps, 397
+     - 34, -52.7 ps, 246
+   * - after both passes: setup WNS (ps), failing endpoints, TNS
+     - -55.0, 404, -4.7 ns
+     - -57.5, 98, -1.4 ns
+   * - after both passes: hold WNS (ps)
+     - +0.4
+     - -6.6 on one endpoint
+   * - cells (without taps), SLVT share, standard-cell area
+     - 133,562, 10.0%, 19,789 um2
+     - 132,665, 11.6%, 19,697 um2
+
+Before repair the worst paths were lane 3's tag-queue entry 1 again, at -147.0 ps: the ``BUFx24`` from the placement repair drives 176 loads over 133 fF, and the gate after it on this path reads 190.6 ps of delay on the routed estimate, most of it the wire (another load of the same net read 95.8 ps on placement parasitics after the tree). After the repair, lane 3's tag queue is not among the ten worst endpoints.
+
+After both passes the worst setup slack is about run 15's, but the failing endpoints fell from 404 to 98 and the total from -4.7 ns to -1.4 ns. Every one of the ten worst is in the combine: ``g_bank[*].stored[26]`` and its neighbours, and ``latest_differences``. The worst path, ``products[266]`` into ``g_bank[2].stored[26]``, is launched at 382.2 ps (late derate, 48.9 ps of slew at the clock pin) and captured at 294.5 ps (early derate), with 14.7 ps of reconvergence credit: about 73 ps of skew against a data path of 875 ps, which alone would meet the 891 ps that the period leaves after uncertainty and setup time. Lane 2's bank gate is still the earliest branch of the combine. The one hold miss, -6.6 ps, is from lane 2's parser aligner into its reorder buffer's ``entry0_data``.
+
+Decision
+--------
+
+Run 16's global route is the database that the detailed route starts from: no overflow, 98 failing endpoints, all of them in the combine's sum and bank stage, and a known cause, the early clock of lane 2's bank branch. It was not routed in detail here, since the router takes close to three hours on 8 threads and the whole machine's memory. The repair on the routed database (``flow/eco.tcl``) can delay gated branches (``ECO_USEFUL_SKEW=1``), which in run 11 took the register skew past its 80 ps target; ``flow/useful_skew.tcl`` now takes a ceiling, so that no delayed register is clocked later than the latest register of the clock was, which keeps the spread as it was. A trial of it on this database follows.
+
+Useful-skew trial on the global route
+-------------------------------------
+
+``scripts/useful_skew_trial.tcl`` can now time a database on a fresh global route instead of extracted parasitics, and pass a ceiling to ``delay_gated_branches``. Its first attempt on run 16's global route stopped with a floating-point exception inside the legalizer (``dpl::Opendp::pointOffMacro``, called by ``insert_buffer`` for a one-load insertion) before the legalizer had placed anything in the session; the trial and ``flow/eco.tcl`` now run ``detailed_placement`` on the legal database first. The second attempt ran to its end in 5 minutes (``excerpts/16-skew-trial.txt``).
+
+The trial is not a fair view of this database. Routed afresh, the whole design read -270.7 ps of setup on 266 endpoints and -31.0 ps of hold on 150, where the stage's own routes, the first global route with the repaired nets routed again incrementally, read -57.5 ps and -6.6 ps: the repair fitted the netlist to the routes that it had, and a new route of every net does not keep them. The detailed route follows the stage's own guides, which the database holds.
+
+With that caveat, the ceiling held: the latest ``core_clk`` register arrival was 454.3 ps before and after. Three branches were delayed: the bank registers of lanes 0 and 1 by about 56 ps each, and the combine's output registers by 35.9 ps. Lane 2's bank branch, the one clocked earliest, was not among them. The worst slack did not move (-270.7 ps; the trial does not print its endpoint) and the total improved by 0.5 ns. Useful skew is therefore left to the repair on the routed database, on extracted parasitics, where ``flow/eco.tcl`` applies it with ``ECO_USEFUL_SKEW=1``, now with the latest ``core_clk`` register arrival as its ceiling. That stage has not been run with the ceiling.

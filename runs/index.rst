@@ -169,11 +169,11 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 19,789
      - 133,562
    * - :doc:`16-slvt-clock-tree`
-     - clock tree
-     - -31.6
-     - -4,511
-     - +4.1
+     - global route with two repair passes
+     - -57.5 (-147.0 before repair, -31.6 after the tree)
+     - -1,417
+     - -6.6
+     - 0
      - not run
-     - not run
-     - 19,545
-     - 131,316
+     - 19,697
+     - 132,665

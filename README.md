@@ -4,11 +4,11 @@ guava-ulc is the O-RAN fronthaul uplink combiner of a DAS hub. It takes four 25G
 
 ![routed design](doc/figures/route.png)
 
-Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its routed ECO, drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from that run's `final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 15 after its clock tree, drawn the same way from that run's `cts.odb`, is in `doc/figures/place.png`.
+Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its routed ECO, drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from that run's `final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 16 after its global route and repair, drawn the same way from that run's `global_route.odb`, is in `doc/figures/place.png`.
 
 ## Status
 
-The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. At global route with both repair passes, the present RTL reads -55.0 ps of setup on 404 endpoints and +0.4 ps of hold (run 15, `runs/excerpts/15-global-route.txt`), the worst paths all in the combine's bank and difference registers; that is short of the timing that detailed routing should start from, so no detailed route was started. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
+The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and those of runs 12 to 15 with the next. Runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. Run 16 (`runs/16-slvt-clock-tree.rst`) built the present RTL once more from synthesis, with SLVT clock buffers and clock gates: the tree's mean insertion delay fell from 388.5 ps (run 15) to 333.1 ps, and at global route with both repair passes setup reads -57.5 ps on 98 endpoints (TNS -1.4 ns, against -55.0 ps on 404 and -4.7 ns in run 15) and hold -6.6 ps on one endpoint (`runs/excerpts/16-global-route.txt`). Every one of the ten worst paths is in the combine's bank and difference registers, with lane 2's bank branch clocked early. Run 16's global route is the database that the detailed route starts from; the router takes close to three hours and the whole machine, and was not started in this run. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
 
 Run 11 was routed in detail with no violation. On its extracted parasitics `core_clk` setup missed by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks passed; `clocks` found every clock pin within its limits; `slack` was open on func setup at SS and hold at FF alone, and `electrical` on slew alone. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
@@ -25,16 +25,17 @@ Closed:
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.
 - Global-route repair runs to its end (run 09: -121.2 ps before, -75.4 ps after, hold -1.8 ps), since the incremental session that stopped it with GRT-0228 now opens only around legalization.
 - The global-route stage repairs twice, and the second pass brings the routed result back to the repair's own view (run 14: -376.8 ps after one pass, -72.2 ps after two, against -69.2 ps in the repair's view; hold from -39.5 ps to +10.0 ps).
+- The mean insertion delay of `core_clk` after the tree: 333.1 ps on placement parasitics with SLVT clock buffers and gates (run 16), against 350 ps; not yet measured routed.
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing. At global route, with the present RTL and flow: setup -55.0 ps on 404 endpoints (TNS -4.7 ns) and hold +0.4 ps after both repair passes (run 15, `runs/excerpts/15-global-route.txt`), the worst from the combine's coarse exponent into its bank and difference registers; run 14 read -72.2 ps on 702. Run 15 started the repair from -95.3 ps and read -303.3 ps after its first pass once the changed nets were routed. After its tree, setup was -37.7 ps on 288 endpoints and hold +3.1 ps, against -48.1 ps for the frozen RTL (run 12); the egress select has left the failing paths and the combine's `latest_differences` with it, and the worst paths now run from the coarse exponent into the combine's bank registers, whose gates are clocked about 60 ps earlier. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
+- Timing. At global route, with the present RTL and flow: setup -57.5 ps on 98 endpoints (TNS -1.4 ns) and hold -6.6 ps on one endpoint after both repair passes (run 16, `runs/excerpts/16-global-route.txt`), all ten worst in the combine's bank and difference registers; the worst, `products[266]` into `g_bank[2].stored[26]`, has about 73 ps of clock skew against it on a data path that would meet the period alone. Run 15, with the LVT tree, read -55.0 ps on 404 endpoints (TNS -4.7 ns) and +0.4 ps of hold. After run 16's tree, setup was -31.6 ps on 534 endpoints and hold +4.1 ps. `flow/useful_skew.tcl` now takes a ceiling on the clock arrival of the branches that it delays, and the repair on the routed database (`ECO_USEFUL_SKEW=1`) passes the latest `core_clk` register arrival as that ceiling, so that early branches can be clocked later without widening the spread; that stage has not run with it. A trial on run 16's global route (in the run's record) held the ceiling, but routed the whole design afresh and read -270.7 ps there, so it is no fair view of the stage's own routes. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
 - `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports. The tree stage now repairs 20% below the limit and the global-route stage repairs slew and capacitance on the routed estimate (32 nets in run 13, 62 in run 14); no routed figure yet.
-- The `core_clk` tree: the registers' late clock arrival at SS spread over 89.4 ps after the tree of run 12 (placement parasitics, `runs/excerpts/12-gate-branches.txt`), and the own check read 85.6 ps of register skew on run 11's routed design, against 80 ps. The mean insertion delay after the tree was 373.5 ps (run 12) and 388.5 ps (run 15) on placement parasitics, against 350 ps; run 11's routed tree read 347.6 ps. The small gated branches hang late on the tree. The lane trees meet both targets.
-- Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000, with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
+- The `core_clk` tree: the registers' late clock arrival at SS spreads over 91.7 ps after the SLVT tree of run 16 (306.1 to 397.8 ps, placement parasitics, `runs/excerpts/16-tree.txt`), against 80 ps, and over 89.4 ps after the LVT tree of run 12; the own check read 85.6 ps of register skew on run 11's routed design. The spread lies between gated branches and within them. The lane trees meet both targets.
+- Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps at run 16's global route), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
+The figures below name their runs. Run 16 ran the present RTL (commit a915528) with the flow scripts of commit d0bb794, the last commit whose files its results depend on. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
 
 ## Targets
 
@@ -43,21 +44,22 @@ The figures below name their runs. Run 15 ran the flow scripts of commit daa3a38
 | Combined PRB interval | 8.0 core cycles | 7.99 | bench `workload` |
 | Latency, last partner's /T/ to first PRB byte | 24 core cycles | 24 | bench `workload` and `lane_reset` |
 | Elastic buffer peak fill at distinct ppm and phases | no overflow or underflow | 1 word on each lane, no overflow | bench `workload` |
-| `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -14.4 ps (run 15), -7.3 ps (run 12), -5.3 ps (run 05) | runs 15, 12, 05 |
-| `core_clk` setup after the tree | 0 ps | -37.7 ps (run 15), -48.1 ps (run 12, frozen RTL), -47.6 ps (run 10) | runs 15, 12, 10 |
-| `core_clk` setup at global route, before repair | 0 ps | -95.3 ps (run 15), -157.7 ps (run 12), -121.2 ps (run 09) | runs 15, 12, 09 |
-| `core_clk` setup and hold at global route, after repair | 0 ps | -55.0 ps, +0.4 ps (run 15); -72.2 ps, +10.0 ps (run 14, two passes); -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 15, 14, 09, 10 |
+| `core_clk` setup at placement (SS, ideal clocks) | -47 ps at this stage | -14.4 ps (runs 15 and 16), -7.3 ps (run 12), -5.3 ps (run 05) | runs 16, 15, 12, 05 |
+| `core_clk` setup after the tree | 0 ps | -31.6 ps (run 16), -37.7 ps (run 15), -48.1 ps (run 12, frozen RTL), -47.6 ps (run 10) | runs 16, 15, 12, 10 |
+| `core_clk` setup at global route, before repair | 0 ps | -147.0 ps (run 16), -95.3 ps (run 15), -157.7 ps (run 12), -121.2 ps (run 09) | runs 16, 15, 12, 09 |
+| `core_clk` setup and hold at global route, after repair | 0 ps | -57.5 ps on 98 endpoints, -6.6 ps (run 16); -55.0 ps on 404, +0.4 ps (run 15); -72.2 ps, +10.0 ps (run 14, two passes); -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 16, 15, 14, 09, 10 |
 | `core_clk` setup and hold, routed, extracted | 0 ps | -104.5 ps, -3.0 ps at FF (flow and sign-off's timing reports, run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 11, 07 |
 | `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | -17.6 ps, not routed, with later clocks on nine gated branches that the skew target does not allow | run 11 |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
 | `rx_clkN` setup | 0 ps | more than +1,170 ps | run 07 |
-| Global route overflow | 0 | 0 | runs 07, 10 |
+| Global route overflow | 0 | 0 | runs 16, 07, 10 |
 | Detailed route violations | 0 | 0, after 2 h 39 min at 41.8 GB (run 11); 0 (run 07) | runs 11, 07 |
 | DRC markers beyond the rules that stock blocks break | 0 | 0 in 112 of 560 windows | run 07, sign-off `drc` |
 | Clock-pin slew | 60 ps at TT | within the limit (run 11, sign-off `clocks`); 75.4 ps (run 07, sign-off) | runs 11, 07 |
 | Power, sustained workload at SS | none set | 73.2 mW | run 07, sign-off `power` |
 | Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 347.6 ps, 85.6 ps (run 11); 359.8 ps, 94.3 ps (run 07) | routed, `scripts/clock_tree_report.tcl` |
-| Mean insertion delay of `core_clk` after the tree, placement parasitics | 350 ps | 388.5 ps (run 15), 373.5 ps (run 12) | tree stage report |
+| Mean insertion delay of `core_clk` after the tree, placement parasitics | 350 ps | 333.1 ps (run 16, SLVT tree), 388.5 ps (run 15), 373.5 ps (run 12) | tree stage report |
+| Register arrival spread of `core_clk` after the tree, placement parasitics | 80 ps | 91.7 ps (run 16) | `scripts/gate_branch_arrivals.tcl` |
 | Insertion delay and skew, `rx_clkN` | 350 ps, 80 ps | 165.3 ps, 31.1 ps at worst | run 11, routed |
 | Starting utilization | 52% | 51.87% | run 05 floorplan |
 | Die | height 1.4 x width | 199.8 x 279.72 um | run 05 floorplan |

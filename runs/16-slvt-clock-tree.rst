@@ -129,3 +129,8 @@ Useful-skew trial on the global route
 The trial is not a fair view of this database. Routed afresh, the whole design read -270.7 ps of setup on 266 endpoints and -31.0 ps of hold on 150, where the stage's own routes, the first global route with the repaired nets routed again incrementally, read -57.5 ps and -6.6 ps: the repair fitted the netlist to the routes that it had, and a new route of every net does not keep them. The detailed route follows the stage's own guides, which the database holds.
 
 With that caveat, the ceiling held: the latest ``core_clk`` register arrival was 454.3 ps before and after. Three branches were delayed: the bank registers of lanes 0 and 1 by about 56 ps each, and the combine's output registers by 35.9 ps. Lane 2's bank branch, the one clocked earliest, was not among them. The worst slack did not move (-270.7 ps; the trial does not print its endpoint) and the total improved by 0.5 ns. Useful skew is therefore left to the repair on the routed database, on extracted parasitics, where ``flow/eco.tcl`` applies it with ``ECO_USEFUL_SKEW=1``, now with the latest ``core_clk`` register arrival as its ceiling. That stage has not been run with the ceiling.
+
+Logic checks with SLVT clock gates
+----------------------------------
+
+The tree stage now swaps every ``ICGx1_ASAP7_75t_L`` that synthesis placed for its SLVT cell, so the final netlist no longer uses the gate cell of the RTL's ``clock_gate`` wrapper. To learn before the detailed route whether the sign-off command's logic checks take that, they were run on run 16's global-route database through a copy of the sign-off configuration that names that database and run 16's synthesis netlist, kept outside the repository (``excerpts/16-logic-checks.txt``). ``equiv`` (6 of 6, with ``scan_en`` at 0), ``structure`` (7 of 7) and ``crossings`` (9 of 9) pass. ``rtl`` and ``gatesim`` were started in the same way; their state when this record was written is in the excerpt. These are not sign-off results: the database is not routed or filled, and the whole run on the final database decides.

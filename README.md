@@ -25,11 +25,12 @@ Closed:
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.
 - Global-route repair runs to its end (run 09: -121.2 ps before, -75.4 ps after, hold -1.8 ps), since the incremental session that stopped it with GRT-0228 now opens only around legalization.
 - The global-route stage repairs twice, and the second pass brings the routed result back to the repair's own view (run 14: -376.8 ps after one pass, -72.2 ps after two, against -69.2 ps in the repair's view; hold from -39.5 ps to +10.0 ps).
+- On run 16's global-route database, with its SLVT clock gates in place of the RTL's LVT cell, the sign-off command's `equiv`, `structure` and `crossings` pass (`runs/excerpts/16-logic-checks.txt`; not a sign-off result, since that database is neither routed nor filled).
 - The mean insertion delay of `core_clk` after the tree: 333.1 ps on placement parasitics with SLVT clock buffers and gates (run 16), against 350 ps; not yet measured routed.
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing. At global route, with the present RTL and flow: setup -57.5 ps on 98 endpoints (TNS -1.4 ns) and hold -6.6 ps on one endpoint after both repair passes (run 16, `runs/excerpts/16-global-route.txt`), all ten worst in the combine's bank and difference registers; the worst, `products[266]` into `g_bank[2].stored[26]`, has about 73 ps of clock skew against it on a data path that would meet the period alone. Run 15, with the LVT tree, read -55.0 ps on 404 endpoints (TNS -4.7 ns) and +0.4 ps of hold. After run 16's tree, setup was -31.6 ps on 534 endpoints and hold +4.1 ps. `flow/useful_skew.tcl` now takes a ceiling on the clock arrival of the branches that it delays, and the repair on the routed database (`ECO_USEFUL_SKEW=1`) passes the latest `core_clk` register arrival as that ceiling, so that early branches can be clocked later without widening the spread; that stage has not run with it. A trial on run 16's global route (in the run's record) held the ceiling, but routed the whole design afresh and read -270.7 ps there, so it is no fair view of the stage's own routes. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted.
+- Timing. At global route, with the present RTL and flow: setup -57.5 ps on 98 endpoints (TNS -1.4 ns) and hold -6.6 ps on one endpoint after both repair passes (run 16, `runs/excerpts/16-global-route.txt`), all ten worst in the combine's bank and difference registers; the worst, `products[266]` into `g_bank[2].stored[26]`, has about 73 ps of clock skew against it on a data path that would meet the period alone. Run 15, with the LVT tree, read -55.0 ps on 404 endpoints (TNS -4.7 ns) and +0.4 ps of hold. After run 16's tree, setup was -31.6 ps on 534 endpoints and hold +4.1 ps. `flow/useful_skew.tcl` now takes a ceiling on the clock arrival of the branches that it delays, and the repair on the routed database (`ECO_USEFUL_SKEW=1`) passes the latest `core_clk` register arrival as that ceiling, so that early branches can be clocked later without widening the spread; that stage has not run with it. A trial on run 16's global route (in the run's record) held the ceiling, but routed the whole design afresh and read -270.7 ps there, so it is no fair view of the stage's own routes. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted. The next runs are the detailed route of run 16's global route (close to three hours on 8 threads, about 42 GB), its fill and a whole sign-off run, and then the repair on the routed database with `ECO_USEFUL_SKEW=1`.
 - `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports. The tree stage now repairs 20% below the limit and the global-route stage repairs slew and capacitance on the routed estimate (32 nets in run 13, 62 in run 14); no routed figure yet.
 - The `core_clk` tree: the registers' late clock arrival at SS spreads over 91.7 ps after the SLVT tree of run 16 (306.1 to 397.8 ps, placement parasitics, `runs/excerpts/16-tree.txt`), against 80 ps, and over 89.4 ps after the LVT tree of run 12; the own check read 85.6 ps of register skew on run 11's routed design. The spread lies between gated branches and within them. The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps at run 16's global route), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).

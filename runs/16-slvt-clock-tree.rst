@@ -133,4 +133,4 @@ With that caveat, the ceiling held: the latest ``core_clk`` register arrival was
 Logic checks with SLVT clock gates
 ----------------------------------
 
-The tree stage now swaps every ``ICGx1_ASAP7_75t_L`` that synthesis placed for its SLVT cell, so the final netlist no longer uses the gate cell of the RTL's ``clock_gate`` wrapper. To learn before the detailed route whether the sign-off command's logic checks take that, they were run on run 16's global-route database through a copy of the sign-off configuration that names that database and run 16's synthesis netlist, kept outside the repository (``excerpts/16-logic-checks.txt``). ``equiv`` (6 of 6, with ``scan_en`` at 0), ``structure`` (7 of 7) and ``crossings`` (9 of 9) pass. ``rtl`` and ``gatesim`` were started in the same way; their state when this record was written is in the excerpt. These are not sign-off results: the database is not routed or filled, and the whole run on the final database decides.
+The tree stage now swaps every ``ICGx1_ASAP7_75t_L`` that synthesis placed for its SLVT cell, so the final netlist no longer uses the gate cell of the RTL's ``clock_gate`` wrapper. To learn before the detailed route whether the sign-off command's logic checks take that, they were run on run 16's global-route database through a copy of the sign-off configuration that names that database and run 16's synthesis netlist, kept outside the repository (``excerpts/16-logic-checks.txt``). ``equiv`` (6 of 6, with ``scan_en`` at 0), ``structure`` (7 of 7), ``crossings`` (9 of 9), ``gatesim`` (24 of 24, 51 minutes) and ``rtl`` (7 of 7, 54 minutes; 105 of 62,902 compare points rest on 20,000 random cycles rather than the proof, the elastic buffers' entry registers) pass. These are not sign-off results: the database is not routed or filled, and the whole run on the final database decides.

@@ -25,7 +25,7 @@ Closed:
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.
 - Global-route repair runs to its end (run 09: -121.2 ps before, -75.4 ps after, hold -1.8 ps), since the incremental session that stopped it with GRT-0228 now opens only around legalization.
 - The global-route stage repairs twice, and the second pass brings the routed result back to the repair's own view (run 14: -376.8 ps after one pass, -72.2 ps after two, against -69.2 ps in the repair's view; hold from -39.5 ps to +10.0 ps).
-- On run 16's global-route database, with its SLVT clock gates in place of the RTL's LVT cell, the sign-off command's `equiv`, `structure` and `crossings` pass (`runs/excerpts/16-logic-checks.txt`; not a sign-off result, since that database is neither routed nor filled).
+- On run 16's global-route database, with its SLVT clock gates in place of the RTL's LVT cell, the sign-off command's `equiv`, `structure`, `crossings`, `gatesim` and `rtl` pass (`runs/excerpts/16-logic-checks.txt`; not a sign-off result, since that database is neither routed nor filled).
 - The mean insertion delay of `core_clk` after the tree: 333.1 ps on placement parasitics with SLVT clock buffers and gates (run 16), against 350 ps; not yet measured routed.
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 

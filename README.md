@@ -8,7 +8,7 @@ Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its rou
 
 ## Status
 
-The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and those of runs 12 to 15 with the next. Runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. Run 16 (`runs/16-slvt-clock-tree.rst`) built the present RTL once more from synthesis, with SLVT clock buffers and clock gates: the tree's mean insertion delay fell from 388.5 ps (run 15) to 333.1 ps, and at global route with both repair passes setup reads -57.5 ps on 98 endpoints (TNS -1.4 ns, against -55.0 ps on 404 and -4.7 ns in run 15) and hold -6.6 ps on one endpoint (`runs/excerpts/16-global-route.txt`). Every one of the ten worst paths is in the combine's bank and difference registers, with lane 2's bank branch clocked early. Run 16's global route is the database that the detailed route starts from; the router takes close to three hours and the whole machine, and was not started in this run. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
+The design is not signed off. The databases of runs 07 to 11 were lost with the machine that held them, and those of runs 12 to 15 with the next. Runs 12 to 15 (`runs/12-rebuild-and-retiming.rst`) built the design again from synthesis to global route, with two RTL changes after the freeze, each taken from the timing reports: copies of the egress read pointer and word offset for each 16 bits of the payload (commit a458c2b), and the combine's exponent and gain registers moved onto the clocks of the stages that they feed (commit a915528). No database of the present RTL has been routed in detail. Run 16 (`runs/16-slvt-clock-tree.rst`) built the present RTL once more from synthesis, with SLVT clock buffers and clock gates: the tree's mean insertion delay fell from 388.5 ps (run 15) to 333.1 ps, and at global route with both repair passes setup reads -57.5 ps on 98 endpoints (TNS -1.4 ns, against -55.0 ps on 404 and -4.7 ns in run 15) and hold -6.6 ps on one endpoint (`runs/excerpts/16-global-route.txt`). Every one of the ten worst paths is in the combine's bank and difference registers, with lane 2's bank branch clocked early. Run 16's global route is the database that the detailed route starts from; the router takes close to three hours and the whole machine, and has not been started on it. Run 11 (`runs/11-route-and-eco.rst`), on the frozen RTL of commit 6290438, remains the last routed, filled and GDS-written design, and the figures of its sign-off run below stand for the checks that need a routed database; its database is lost as well.
 
 Run 11 was routed in detail with no violation. On its extracted parasitics `core_clk` setup missed by 104.5 ps and hold at FF by 3.0 ps, the same in the flow's timing (886 failing endpoints) and in the sign-off command's timing reports (887). A whole `signoff run` of run 11 (`runs/excerpts/11-signoff-whole.txt`) ended every check but `mutants`, whose bench was still building when the run was stopped to free the machine: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `power`, `ir`, `bench`, `coverage`, `sdc`, `constrained`, `exceptions` and the structural checks passed; `clocks` found every clock pin within its limits; `slack` was open on func setup at SS and hold at FF alone, and `electrical` on slew alone. The whole run of run 07 (`runs/07-scan-and-route.rst`) is the earlier record in `runs/signoff.csv`.
 
@@ -31,12 +31,12 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 - Timing. At global route, with the present RTL and flow: setup -57.5 ps on 98 endpoints (TNS -1.4 ns) and hold -6.6 ps on one endpoint after both repair passes (run 16, `runs/excerpts/16-global-route.txt`), all ten worst in the combine's bank and difference registers; the worst, `products[266]` into `g_bank[2].stored[26]`, has about 73 ps of clock skew against it on a data path that would meet the period alone. Run 15, with the LVT tree, read -55.0 ps on 404 endpoints (TNS -4.7 ns) and +0.4 ps of hold. After run 16's tree, setup was -31.6 ps on 534 endpoints and hold +4.1 ps. `flow/useful_skew.tcl` now takes a ceiling on the clock arrival of the branches that it delays, and the repair on the routed database (`ECO_USEFUL_SKEW=1`) passes the latest `core_clk` register arrival as that ceiling, so that early branches can be clocked later without widening the spread; that stage has not run with it. A trial on run 16's global route (in the run's record) held the ceiling, but routed the whole design afresh and read -270.7 ps there, so it is no fair view of the stage's own routes. Routed, only the frozen RTL has a figure: run 11, setup -104.5 ps on 886 endpoints at SS and hold -3.0 ps at FF, extracted. The next runs are the detailed route of run 16's global route (close to three hours on 8 threads, about 42 GB), its fill and a whole sign-off run, and then the repair on the routed database with `ECO_USEFUL_SKEW=1`.
-- `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports. The tree stage now repairs 20% below the limit and the global-route stage repairs slew and capacitance on the routed estimate (32 nets in run 13, 62 in run 14); no routed figure yet.
+- `electrical`: on run 11, 2,055 pins over the 0.32 ns slew limit at SS in the sign-off command's timing reports. The tree stage now repairs 20% below the limit and the global-route stage repairs slew and capacitance on the routed estimate (32 nets in run 13, 62 in run 14, 95 and then 34 in run 16's two passes); no routed figure yet.
 - The `core_clk` tree: the registers' late clock arrival at SS spreads over 91.7 ps after the SLVT tree of run 16 (306.1 to 397.8 ps, placement parasitics, `runs/excerpts/16-tree.txt`), against 80 ps, and over 89.4 ps after the LVT tree of run 12; the own check read 85.6 ps of register skew on run 11's routed design. The spread lies between gated branches and within them. The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps at run 16's global route), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 16 ran the present RTL (commit a915528) with the flow scripts of commit d0bb794, the last commit whose files its results depend on. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438.
+The figures below name their runs. Run 16 ran the present RTL (commit a915528) with the flow scripts of commit d0bb794, the last commit whose files its results depend on. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the present RTL (commit a915528) on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered.
 
 ## Targets
 

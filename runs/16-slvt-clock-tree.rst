@@ -134,3 +134,41 @@ Logic checks with SLVT clock gates
 ----------------------------------
 
 The tree stage now swaps every ``ICGx1_ASAP7_75t_L`` that synthesis placed for its SLVT cell, so the final netlist no longer uses the gate cell of the RTL's ``clock_gate`` wrapper. To learn before the detailed route whether the sign-off command's logic checks take that, they were run on run 16's global-route database through a copy of the sign-off configuration that names that database and run 16's synthesis netlist, kept outside the repository (``excerpts/16-logic-checks.txt``). ``equiv`` (6 of 6, with ``scan_en`` at 0), ``structure`` (7 of 7), ``crossings`` (9 of 9), ``gatesim`` (24 of 24, 51 minutes) and ``rtl`` (7 of 7, 54 minutes; 105 of 62,902 compare points rest on 20,000 random cycles rather than the proof, the elastic buffers' entry registers) pass. These are not sign-off results: the database is not routed or filled, and the whole run on the final database decides.
+
+Stage times
+-----------
+
+On 8 threads, with a sign-off run of the bench, coverage and mutants beside the stages from synthesis to the global route (``build/flowF/*.time``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak memory (GB)
+   * - synthesis
+     - 301
+     - 0.8
+   * - scan, floorplan, power grid
+     - 14, 19, 123
+     - 0.9, 0.7, 2.5
+   * - global placement
+     - 1,485
+     - 2.9
+   * - port buffers and repair
+     - 538
+     - 1.5
+   * - detailed placement
+     - 194
+     - 3.2
+   * - stitching
+     - 166
+     - 2.8
+   * - clock tree and repair
+     - 3,542
+     - 4.8
+   * - global route and repair
+     - 6,988
+     - 6.4
+
+From a clean checkout to run 16's global route took 3 hours 50 minutes.

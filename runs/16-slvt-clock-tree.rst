@@ -138,7 +138,7 @@ The tree stage now swaps every ``ICGx1_ASAP7_75t_L`` that synthesis placed for i
 Stage times
 -----------
 
-On 8 threads, with a sign-off run of the bench, coverage and mutants beside the stages from synthesis to the global route (``build/flowF/*.time``):
+On 8 threads, with a sign-off run of the bench, coverage and mutants beside the stages from synthesis to the clock tree (``build/flowF/*.time``):
 
 .. list-table::
    :header-rows: 1

@@ -95,7 +95,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | Command | What it does |
 |---|---|
 | `make test` | reference model self-tests and the twelve testbench runs |
-| `make ci` | what CI runs: the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its entry checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | what CI runs: the model tests, `signoff run --only lock,design,bench,coverage,mutants` (on 7 cores, beside the flow), the flow through placement with its entry checks (8 threads), `signoff run --early` on the placed database, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` |
 | `make model` | the Murphi models of the merge ordering (outside CI) |
 | `make place` | synthesis, scan flop swap, floorplan, power grid, global and detailed placement into `build/flow/` |

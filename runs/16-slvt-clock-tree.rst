@@ -141,7 +141,7 @@ Register-spread trials on the tree
 Two trials, while the detailed route ran, tried to bring the ``core_clk`` registers' late clock arrival at SS within 80 ps after the tree, with the latest register at 397.8 ps as the ceiling, by clocking the earliest registers later, in timing only on run 16's ``cts.odb`` with placement parasitics. Their code was extensions of ``flow/useful_skew.tcl`` and ``scripts/useful_skew_trial.tcl`` that were not kept, since neither paid:
 
 - Resizing the buffer that drives each early leaf (BUFx16f down to BUFx4, SLVT and LVT), up to a floor 76 ps below the ceiling, in up to four passes. Each smaller driver loads the tree above it less and clocks the leaves beside it earlier, so every pass found new early leaves: after four passes the earliest register was at 305.0 ps against 306.1 ps before, and setup at SS was unchanged at -31.6 ps.
-- A delay cell in front of the clock input of the highest tree cell whose whole subtree could be clocked later within the ceiling and the launch slack, down to single registers. Only two of about 40 early subtrees had a step within their allowance, since most early registers share a subtree with late ones and the smallest step adds about 6 ps; the trial's own removal of the cells that did not fit left the timer with stale parasitics, so its figures are not used.
+- A delay cell in front of the clock input of the highest tree cell whose whole subtree could be clocked later within the ceiling and the launch slack, down to single registers. Of 419 places tried, two took a step within their allowance, since most early registers share a subtree with late ones and the smallest step adds about 6 ps; the trial's own removal of the cells that did not fit left the timer with stale parasitics, so its figures are not used.
 
 The spread therefore stays with the tree builder and is judged on the routed design; the tree stage's cluster settings are where the next change would go.
 

@@ -4,7 +4,7 @@ guava-ulc is the O-RAN fronthaul uplink combiner of a DAS hub. It takes four 25G
 
 ![routed design](doc/figures/route.png)
 
-Routed and filled design of run 11 (`runs/11-route-and-eco.rst`), before its routed ECO, drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from that run's `final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The placed design of run 16 after its global route and repair, drawn the same way from that run's `global_route.odb`, is in `doc/figures/place.png`.
+Routed and filled design of run 16 (`runs/16-slvt-clock-tree.rst`), the present RTL, as the detailed route left it with no repair on routed parasitics, drawn by `scripts/layout_dump.tcl` and `scripts/layout_picture.py` from that run's `final.odb`: macros dark grey, lane receivers orange, elastic buffers yellow, parsers green, reorder buffers blue, merge red, reader purple, combine brown, egress cyan, control olive, filler, decap and cells without a unit name light grey, and the PLL keep-out outlined at the north-east corner. The same run's placed design after its global route and repair, drawn the same way from its `global_route.odb`, is in `doc/figures/place.png`.
 
 ## Status
 

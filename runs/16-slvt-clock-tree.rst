@@ -135,6 +135,20 @@ Logic checks with SLVT clock gates
 
 The tree stage now swaps every ``ICGx1_ASAP7_75t_L`` that synthesis placed for its SLVT cell, so the final netlist no longer uses the gate cell of the RTL's ``clock_gate`` wrapper. To learn before the detailed route whether the sign-off command's logic checks take that, they were run on run 16's global-route database through a copy of the sign-off configuration that names that database and run 16's synthesis netlist, kept outside the repository (``excerpts/16-logic-checks.txt``). ``equiv`` (6 of 6, with ``scan_en`` at 0), ``structure`` (7 of 7), ``crossings`` (9 of 9), ``gatesim`` (24 of 24, 51 minutes) and ``rtl`` (7 of 7, 54 minutes; 105 of 62,902 compare points rest on 20,000 random cycles rather than the proof, the elastic buffers' entry registers) pass. These are not sign-off results: the database is not routed or filled, and the whole run on the final database decides.
 
+Detailed route, fill and GDS
+----------------------------
+
+``flow/detail_route.tcl`` (commit d0bb794) routed run 16's global route on 8 threads with jemalloc, alone on the machine but for the two spread trials below (4 threads) in its first hour, and ended with no violation after five iterations and three further passes (``excerpts/16-route.txt``): 55,953 violations after the first iteration, 10,662, 8,063, 402 and 19 after the next four, then 4, 4 and 0. It took 13,516 s (3 h 45 min), against 2 h 39 min for run 11's route of the frozen RTL, and peaked at 45.3 GB resident by ``/usr/bin/time`` (44.2 GB in the router's own count), within 2 GB of the machine's memory; the first and second iterations were the longest, at 1 h 7 min and 58 min.
+
+``flow/finish.tcl`` then filled the detailed route as it came out (``FINISH_FROM=route``, no repair on routed parasitics) in 517 s, and ``flow/gds.py`` wrote the GDS in 15 s. On the flow's own extraction with the platform's rules:
+
+- ``core_clk`` setup at SS: -66.8 ps on 482 endpoints (TNS -4.8 ns), against -57.5 ps on 98 at global route after repair. Nine of the ten worst are the combine's bank registers (``g_bank[2].stored[26]`` first, at -66.8 ps) and its ``latest_differences`` loop, the paths that global route had shown.
+- hold at FF: -1.1 ps on one endpoint.
+- the lane clocks: more than +888 ps of setup and +8.9 ps of hold.
+- mean clock arrival at the registers at SS: ``core_clk`` 314.7 ps, the lane clocks 168.0 to 236.0 ps.
+
+Run 11's routed, frozen RTL read -104.5 ps on 886 endpoints and -3.0 ps of hold on the same extraction. ``doc/figures/route.png`` is drawn from this ``final.odb``.
+
 Register-spread trials on the tree
 ----------------------------------
 

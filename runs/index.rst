@@ -177,3 +177,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not run
      - 19,697
      - 132,665
+   * - :doc:`16-slvt-clock-tree` (routed)
+     - detailed route, filled, GDS, with no repair on routed parasitics
+     - -66.8
+     - -4,796
+     - -1.1
+     - 0
+     - 0 (router)
+     - 19,697
+     - 132,665

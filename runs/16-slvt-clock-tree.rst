@@ -154,7 +154,7 @@ Repair on the routed database
 
 ``ECO_USEFUL_SKEW=1 make eco`` (``flow/eco.tcl`` and ``flow/useful_skew.tcl`` of commit d0bb794) ran on the detailed route on 4 threads, beside the whole sign-off run, in 1,239 s at 7.4 GB, and wrote ``eco_placed.odb`` after the incremental global route (``excerpts/16-eco.txt``). It is the first run of the stage with the ceiling on the delayed branches and the placement pass ahead of them. It read the same -66.8 ps on 482 endpoints as the finish stage before its changes, then:
 
-- clocked six gated branches later, by 31 to 41 ps, each within the latest ``core_clk`` register arrival that the tree had: the aligner units of lanes 2 and 3, the combine's banks 0 and 1 and its output register, and the egress output register. Bank 2, the worst endpoint's, is not among them; the paths that it launches leave it less room than the ceiling and the margin need.
+- clocked six gated branches later, by 31 to 41 ps, each within the latest ``core_clk`` register arrival that the tree had: the aligner units of lanes 2 and 3, the combine's banks 0 and 1 and its output register, and the egress output register. Bank 2, the worst endpoint's, is not among them: the stage leaves a branch alone where the paths that it launches have less slack than its miss and the 20 ps margin, or where the ceiling allows it under 30 ps, and it does not print which of the two held.
 - repaired 10 nets for slew and capacitance with 9 buffers, then setup: 375 cells resized (302 of them to a faster threshold voltage), 11 cloned, 2 buffers, pins swapped on 276, from 367 failing endpoints to 3 at -10.9 ps (``u_combine.g_bank[2].stored[82]`` the worst), and hold with 20 buffers.
 - changed or added 401 cells, locked the other 132,318 while these were legalized, and took the wires off 1,475 nets for the incremental global route.
 

@@ -149,10 +149,19 @@ Detailed route, fill and GDS
 
 Run 11's routed, frozen RTL read -104.5 ps on 886 endpoints and -3.0 ps of hold on the same extraction. ``doc/figures/route.png`` is drawn from this ``final.odb``.
 
+Own checks on the routed design
+-------------------------------
+
+``make own-checks`` and ``make scan-sim`` on the routed, filled design, with the SS and FF parasitics of the whole sign-off run below (``excerpts/16-own-checks.txt``):
+
+- Gray pointer buses: every bus, both directions, every lane, at SS and FF, within 100 ps of spread and 700 ps of delay (worst spread 33.6 ps, worst delay 154.3 ps, both at SS).
+- Clock trees: ``core_clk`` mean insertion delay 314.7 ps, within 350 ps, but its registers' arrivals spread over 114.6 ps (258.9 to 373.6 ps), against 80 ps, and against 91.7 ps after the tree on placement parasitics. The lane trees pass both targets, the widest being ``rx_clk3`` at 75.8 ps. The check fails on ``core_clk``.
+- SLVT share 11.64% of 132,665 instances; the four-state simulation passes; the shift simulation passes through all 12 chains of the routed netlist (4,544 shift cycles).
+
 Repair on the routed database
 -----------------------------
 
-``ECO_USEFUL_SKEW=1 make eco`` (``flow/eco.tcl`` and ``flow/useful_skew.tcl`` of commit d0bb794) ran on the detailed route on 4 threads, beside the whole sign-off run, in 1,239 s at 7.4 GB, and wrote ``eco_placed.odb`` after the incremental global route (``excerpts/16-eco.txt``). It is the first run of the stage with the ceiling on the delayed branches and the placement pass ahead of them. It read the same -66.8 ps on 482 endpoints as the finish stage before its changes, then:
+``ECO_USEFUL_SKEW=1 make eco`` (``flow/eco.tcl`` and ``flow/useful_skew.tcl`` of commit ad78fb5, the rest of the flow as in commit d0bb794) ran on the detailed route on 4 threads, beside the whole sign-off run, in 1,239 s at 7.4 GB, and wrote ``eco_placed.odb`` after the incremental global route (``excerpts/16-eco.txt``). It is the first run of the stage with the ceiling on the delayed branches and the placement pass ahead of them. It read the same -66.8 ps on 482 endpoints as the finish stage before its changes, then:
 
 - clocked six gated branches later, by 31 to 41 ps, each within the latest ``core_clk`` register arrival that the tree had: the aligner units of lanes 2 and 3, the combine's banks 0 and 1 and its output register, and the egress output register. Bank 2, the worst endpoint's, is not among them: the stage leaves a branch alone where the paths that it launches have less slack than its miss and the 20 ps margin, or where the ceiling allows it under 30 ps, and it does not print which of the two held.
 - repaired 10 nets for slew and capacitance with 9 buffers, then setup: 375 cells resized (302 of them to a faster threshold voltage), 11 cloned, 2 buffers, pins swapped on 276, from 367 failing endpoints to 3 at -10.9 ps (``u_combine.g_bank[2].stored[82]`` the worst), and hold with 20 buffers.

@@ -149,6 +149,11 @@ Detailed route, fill and GDS
 
 Run 11's routed, frozen RTL read -104.5 ps on 886 endpoints and -3.0 ps of hold on the same extraction. ``doc/figures/route.png`` is drawn from this ``final.odb``.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/guava_ulc.toml --record -j 11`` on the routed, filled GDS (``excerpts/16-signoff-whole.txt``, figures in ``runs/signoff.csv``) took 7,505 s, the first 20 minutes beside the routed repair stage, and ended SIGNOFF FAIL. 25 checks pass: ``lock``, ``size``, ``placement``, ``structure``, ``design``, ``grid``, ``equiv``, ``lvs``, ``crossings``, ``parasitics``, ``corners``, ``macros``, ``bench``, ``coverage``, ``power`` (78.9 mW), ``gatesim``, ``exceptions``, ``constrained``, ``sdc``, ``drc`` (122 of 609 windows), ``ir``, ``rtl``, ``mutants`` (the same three survivors as before), ``routing`` and ``goals``. Open, as listed: ``slack`` (func setup -66.8 ps at SS on 482 of 42,184 endpoints, hold -1.1 ps at FF on one endpoint in both modes) and ``electrical`` (94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF, worst 0.365 ns). Failed, and listed since: ``clocks``, with 54 of 20,517 clock pins over the 60 ps slew limit at TT in both modes, worst 249.0 ps at ``g_lane[3].u_lane_rx.port_control[1]``. That register hangs on ``clknet_3_7_0_rx_clk3_regs``, whose ``BUFx16f`` at x = 63.6 um drives 15 pins up to about 107 um away (read from ``final.odb``); the sign-off run's TT table shows the other pins over at the port registers of every lane's receiver and at ``core_clk`` registers of the combine, reader, egress and control. The flow's repairs after the tree leave clock nets alone, and the constraints give them no clock-path slew limit to work to.
+
 Own checks on the routed design
 -------------------------------
 

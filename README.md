@@ -10,13 +10,12 @@ Routed and filled design of run 16 (`runs/16-slvt-clock-tree.rst`), the present 
 
 The design is not signed off. Run 16 (`runs/16-slvt-clock-tree.rst`) took the present RTL (commit a915528) from synthesis to a routed, filled GDS with the flow of commit d0bb794: the detailed route ended with no violation after 3 h 45 min on 8 threads (`runs/excerpts/16-route.txt`). As routed, with no repair on routed parasitics, `core_clk` misses setup by 66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold by 1.1 ps on one endpoint at FF, the same in the flow's extraction and in the sign-off command's timing reports; the worst paths end in the combine's bank registers. Run 11 on the frozen RTL had missed by 104.5 ps on 886 endpoints. The repair on run 16's routed database (`ECO_USEFUL_SKEW=1 make eco`) ran once: six gated branches clocked later within the latest register arrival, 375 cells resized and 20 hold buffers, for -10.9 ps on 3 endpoints in the resizer's view (`runs/excerpts/16-eco.txt`). Its detailed route (`make eco_route`, about as long as the first) has not run, so no repaired design is routed.
 
-A whole `signoff run signoff/guava_ulc.toml --record` on run 16's GDS was started at the end of this work and had not ended when these lines were written. By then `lock`, `size`, `placement`, `structure`, `design`, `grid`, `equiv`, `lvs`, `crossings`, `parasitics`, `corners`, `macros`, `bench`, `coverage` and `power` had passed; `slack` was open on func setup at SS and hold at FF (func and shift), and `electrical` on slew alone: 94 pins over the 0.32 ns limit at SS, 43 at TT and 54 at FF (2,055 at SS on run 11). The other checks (`drc`, `routing`, `ir`, `gatesim`, `rtl`, `sdc`, `constrained`, `exceptions`, `clocks`, `mutants`) were still running; their results go into `runs/excerpts/16-signoff-whole.txt` and `runs/signoff.csv` when the run ends. The whole run of run 11 (`runs/excerpts/11-signoff-whole.txt`) is the last complete one on record; it was stopped before `mutants` ended.
+A whole `signoff run signoff/guava_ulc.toml --record` on run 16's GDS (`runs/excerpts/16-signoff-whole.txt`, figures in `runs/signoff.csv`) ended SIGNOFF FAIL: 25 checks passed (among them `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `ir`, `power` at 78.9 mW, `crossings`, `sdc`, `constrained`, `exceptions`, `bench`, `coverage` and `mutants`); `slack` and `electrical` are open as listed, and `clocks` failed on an unlisted miss, now listed: 54 of 20,517 clock pins over the 60 ps slew limit at TT, worst 249.0 ps at a register of lane 3's receiver, on an `rx_clk3` net whose BUFx16f drives 15 pins up to about 107 um away. The sign-off run's TT table shows the others at the port registers of every lane's receiver and at registers of the combine, reader, egress and control on `core_clk`. Run 11's tree had every clock pin within the limit. The flow repairs no clock net after the tree, and the constraints give it no clock-path slew limit to work to; that is the next change to the tree and ECO stages.
 
 Closed:
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on. Two changes since, both for timing with their reports in the commit messages: the egress select copies (commit a458c2b) and the combine's registers on the clocks of their stages (commit a915528). All twelve bench runs pass on each, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24, and `make lockstep` runs the new combine beside the frozen one (8 seeds of 1 M cycles, no mismatch; `make lockstep-bad` fails on a planted fault).
 - Detailed routing of the present RTL (run 16): no violation, in 3 h 45 min on 8 threads at a peak of 45.3 GB resident, with jemalloc as the allocator; run 11 routed the frozen RTL in 2 h 39 min at 41.8 GB, and with the C library's allocator the router was on course to exceed the machine's memory.
 - On run 16's routed design, with the SS and FF parasitics of its sign-off run (`runs/excerpts/16-own-checks.txt`): every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 33.6 ps and 154.3 ps), the `core_clk` mean insertion delay 314.7 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (11.64%). Run 11's routed design passed the same, but for its 85.6 ps of register skew.
-- Clock-pin slew (`clocks`): every clock pin of run 11's routed design within the limits in the sign-off run, with the 40 um cluster diameter of the tree; run 07 had 47 pins over 60 ps at TT.
 - The whole RTL at full size, the reference model, the six model-made test cases and the twelve testbench runs, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24. `signoff run --only bench,coverage,mutants` passed on the frozen RTL: 28 of 30 mutants caught (93.3%) and 20 of 20 in control logic, 99.16% of lines and 98.0% of branches covered. On the present RTL (commit a915528) the same run passes: 27 of 30 mutants caught (90%), 20 of 20 in control logic, 99.17% of lines and 98.03% of branches. Its three survivors have no better test yet (`doc/verification.rst`, Mutants).
 - The six cases of the second plan review (design review, R18 to R23) each have a directed check in the twelve runs, and each check was seen to fail on a copy of the RTL with its fix taken out (`doc/verification.rst`, Review cases). The checks of R21 and R28 then used checkers bound inside the design, which the sign-off command does not allow in the bench; they were taken out, and those two rows now rest on port-level checks and the crossing check, with less reach, as the chapter says. Two findings came from them: the configuration hold (R28), now settled in the interface chapter as the design has it, and the reference model's cut rule (R29), now fixed, which moves the largest skew carried whole for 52-PRB sections from 1.31 us to 1.45 us.
 - On run 11's routed design, in its sign-off run: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `macros`, `power` and `ir` pass, as they did on run 07's (73.2 mW; 1.95% of drop on VDD and 1.80% on VSS there); hold at SS and TT, shift setup, removal and the `scan_in` port buffers, which failed on run 07, now pass.
@@ -25,12 +24,13 @@ Closed:
 - The clock tree's cluster diameter of 40 um keeps every clock pin within 65 ps of slew at SS after the tree of run 10, against 106 ps before.
 - Global-route repair runs to its end (run 09: -121.2 ps before, -75.4 ps after, hold -1.8 ps), since the incremental session that stopped it with GRT-0228 now opens only around legalization.
 - The global-route stage repairs twice, and the second pass brings the routed result back to the repair's own view (run 14: -376.8 ps after one pass, -72.2 ps after two, against -69.2 ps in the repair's view; hold from -39.5 ps to +10.0 ps).
-- On run 16's routed GDS, in its whole sign-off run so far: `equiv`, `lvs`, `structure`, `crossings`, `macros`, `grid`, `placement`, `parasitics`, `corners`, `power`, `bench` and `coverage` pass, with the SLVT clock gates in place of the RTL's LVT cell (they had passed on its global route before, `runs/excerpts/16-logic-checks.txt`).
+- On run 16's routed GDS, in its whole sign-off run: `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `structure`, `crossings`, `macros`, `grid`, `placement`, `routing`, `parasitics`, `corners`, `power` (78.9 mW), `ir`, `sdc`, `constrained`, `exceptions`, `bench`, `coverage` and `mutants` pass, with the SLVT clock gates in place of the RTL's LVT cell.
 - The mean insertion delay of `core_clk`: 333.1 ps after the tree on placement parasitics with SLVT clock buffers and gates, and 314.7 ps routed (run 16), against 350 ps.
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
 - Timing. Routed and extracted (run 16, no repair on routed parasitics): setup -66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold -1.1 ps on one endpoint at FF, in the flow's extraction and in the sign-off run's timing reports alike (`runs/excerpts/16-route.txt`). Nine of the ten worst end in the combine's bank registers and its `latest_differences` loop; the worst, into `g_bank[2].stored[26]`, had about 73 ps of clock skew against it at global route. The repair on the routed database (`ECO_USEFUL_SKEW=1 make eco`) delayed six gated branches by 31 to 41 ps within the latest `core_clk` register arrival, leaving bank 2 alone, and reads -10.9 ps on 3 endpoints in the resizer's view (`runs/excerpts/16-eco.txt`); its detailed route has not run. The next runs are `make eco_route` on that database (close to four hours on 8 threads, about 45 GB, nothing else beside it), its fill and GDS, and a whole sign-off run.
+- Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over.
 - `electrical`: 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. The routed repair repairs slew and capacitance again, and is not yet routed.
 - The `core_clk` tree: the registers' clock arrivals at SS spread over 114.6 ps on run 16's routed design (258.9 to 373.6 ps), against 80 ps, after 91.7 ps on placement parasitics; run 11's routed design read 85.6 ps. Two trials of clocking the earliest registers later after the tree did not narrow it (`runs/16-slvt-clock-tree.rst`). The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
@@ -55,9 +55,9 @@ The figures below name their runs. Run 16 ran the present RTL (commit a915528) w
 | `rx_clkN` setup | 0 ps | more than +888 ps, routed (run 16); more than +1,170 ps (run 07) | runs 16, 07 |
 | Global route overflow | 0 | 0 | runs 16, 07, 10 |
 | Detailed route violations | 0 | 0, after 3 h 45 min at 45.3 GB (run 16); 0, after 2 h 39 min at 41.8 GB (run 11); 0 (run 07) | runs 16, 11, 07 |
-| DRC markers beyond the rules that stock blocks break | 0 | 0 in 112 of 560 windows | run 07, sign-off `drc` |
-| Clock-pin slew | 60 ps at TT | within the limit (run 11, sign-off `clocks`); 75.4 ps (run 07, sign-off) | runs 11, 07 |
-| Power, sustained workload at SS | none set | 73.2 mW | run 07, sign-off `power` |
+| DRC markers beyond the rules that stock blocks break | 0 | 0 in 122 of 609 windows (run 16); 0 in 112 of 560 (run 07) | runs 16, 07, sign-off `drc` |
+| Clock-pin slew | 60 ps at TT | 249.0 ps, 54 pins over (run 16, sign-off `clocks`); within the limit (run 11); 75.4 ps (run 07) | runs 16, 11, 07 |
+| Power, sustained workload at SS | none set | 78.9 mW (run 16); 73.2 mW (run 07) | runs 16, 07, sign-off `power` |
 | Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 314.7 ps, 114.6 ps (run 16); 347.6 ps, 85.6 ps (run 11); 359.8 ps, 94.3 ps (run 07) | routed, `scripts/clock_tree_report.tcl` |
 | Mean insertion delay of `core_clk` after the tree, placement parasitics | 350 ps | 333.1 ps (run 16, SLVT tree), 388.5 ps (run 15), 373.5 ps (run 12) | tree stage report |
 | Register arrival spread of `core_clk` after the tree, placement parasitics | 80 ps | 91.7 ps (run 16) | `scripts/gate_branch_arrivals.tcl` |

@@ -178,11 +178,11 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 19,697
      - 132,665
    * - :doc:`16-slvt-clock-tree` (routed)
-     - detailed route, filled, GDS, with no repair on routed parasitics
+     - detailed route, filled, GDS, with no repair on routed parasitics; whole sign-off run
      - -66.8
      - -4,796
      - -1.1
      - 0
-     - 0 (router)
+     - 0 (router; sign-off ``drc`` passes in 122 of 609 windows)
      - 19,697
      - 132,665

@@ -62,15 +62,27 @@ global_route -start_incremental
 # register skew of core_clk past its 80 ps target, so no delayed register is now clocked later than
 # the latest core_clk register was before
 set skewed {}
+set legalized_once 0
 if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
   source flow/useful_skew.tcl
   # the legalizer stops with a floating-point exception on a one-load insertion until it has placed
   # once in the session (seen in the useful-skew trial of run 16); the database is legal
   detailed_placement
+  set legalized_once 1
   set skewed [delay_gated_branches 20.0 [latest_register_arrival core_clk]]
 }
 write_text $out/eco_skew.txt "clock gate                                              registers  setup  launch   hold  chain\n[join $skewed \n]\n"
 puts "eco: [llength $skewed] gated branches delayed"
+
+# clock pins over 52 ps of slew at SS get a buffer for their net's far loads: sign-off's limit is
+# 60 ps at TT, which ran about 10% below SS in run 16, and the rest is left for the new wires
+source flow/clock_slew.tcl
+if {!$legalized_once} {
+  detailed_placement
+}
+set slew_buffers [repair_clock_slew 52.0]
+write_text $out/eco_clock_slew.txt "net                                                          loads slow moved  worst  dist  buffer\n[join $slew_buffers \n]\n"
+puts "eco: [llength $slew_buffers] clock nets split for slew"
 
 # electrical repair next; scan_en and test_mode are released while it runs, since the resizer
 # skips nets held by case analysis

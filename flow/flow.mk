@@ -60,7 +60,7 @@ $(eval $(call flow_digest,stitch,$(FLOW_DIR)/place.odb flow/stitch.tcl $(FLOW_CO
 $(eval $(call flow_digest,cts,$(FLOW_DIR)/stitch.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,global_route,$(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,detail_route,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
-$(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/useful_skew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/useful_skew.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,finish,$(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))

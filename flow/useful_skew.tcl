@@ -1,7 +1,9 @@
-# Useful skew for gated branches of core_clk: a clock gate whose registers miss setup, while every
-# path that they launch has more slack than the miss, gets a BUFx12 to drive its branch and a delay
-# cell ahead of that, stepped from BUFx2 up to HB4xp67 as far as the launched paths allow (the
-# miss plus a margin, and no more than their slack less the margin). Clock arrival is read at SS
+# Useful skew for gated branches of core_clk: a clock gate whose registers miss setup, while the
+# paths that they launch have slack to spare, gets a BUFx12 to drive its branch and a delay cell
+# ahead of that, stepped from BUFx2 up to HB4xp67 as far as the launched paths allow (the miss plus
+# a margin, and no more than their slack less the margin; where that is less than the miss, the
+# branch is clocked later by that much and the repair that follows works on the rest; where it is
+# under the smallest step of about 30 ps, the branch is left alone). Clock arrival is read at SS
 # on the current parasitics; hold repair must follow. Sourced by flow/eco.tcl and
 # scripts/useful_skew_trial.tcl.
 
@@ -99,10 +101,16 @@ proc delay_gated_branches {margin {ceiling ""}} {
         if {$slack ne ""} { set launch [expr {min($launch, $slack)}] }
       }
     }
-    if {$setup >= 0 || $launch < -$setup + $margin} {
+    if {$setup >= 0} {
       continue
     }
+    # a branch whose launched paths have less slack than its miss is clocked later by as much as
+    # they allow, and the repair that follows works on the rest
     set allowed [expr {min(-$setup + $margin, $launch - $margin)}]
+    if {$allowed < 30.0} {
+      puts [format "useful skew: %s left alone, setup %.1f ps and launch slack %.1f ps" [$inst getName] $setup $launch]
+      continue
+    }
     if {$ceiling ne ""} {
       set branch_latest 0.0
       foreach register $registers {
@@ -113,6 +121,8 @@ proc delay_gated_branches {margin {ceiling ""}} {
       }
       set allowed [expr {min($allowed, $ceiling - $branch_latest)}]
       if {$allowed < 30.0} {
+        puts [format "useful skew: %s left alone, setup %.1f ps, launch slack %.1f ps, %.1f ps below the ceiling" \
+          [$inst getName] $setup $launch [expr {$ceiling - $branch_latest}]]
         continue
       }
     }

@@ -1,11 +1,16 @@
 # Clock-pin slew repair on the routed database. The tree builder's sink clusters left some leaf nets
-# with registers far from their buffer (run 16: a BUFx16f driving 15 port registers of lane 3's
-# receiver up to about 107 um away on M2 and M3), and their clock pins read up to 249 ps of slew at
-# TT against the sign-off limit of 60 ps. The resizer's slew repair leaves clock nets alone, so each
-# leaf net with a register clock pin over the threshold gets a buffer of its own for its far loads:
-# the loads nearer to the centre of the slow pins than to the net's driver move to a new buffer
-# placed at their centre. Slew is read at SS on the current parasitics, where it runs about 10%
-# above TT in run 16's sign-off timing. Sourced by flow/eco.tcl.
+# with registers far from their buffer (run 16: a BUFx16f driving 14 port registers of lane 3's
+# receiver, 9 of them about 67 um away), and their clock pins read up to 249 ps of slew at TT against
+# the sign-off limit of 60 ps. The resizer's slew repair leaves clock nets alone, so each leaf net
+# with a register clock pin over the threshold is split: the loads nearer to the centre of its slow
+# pins than to its driver move to a copy of the driver, placed at their centre, whose inputs join the
+# driver's own input nets, so that the moved registers stay at the same depth of the tree. Where
+# every load is to move, the driver itself moves to their centre. A new stage in front of the far
+# loads, as in run 17, left its worst routed setup and hold paths between registers clocked 69 to
+# 83 ps apart, and the repair that followed saw none of it, since the split nets lose their
+# extracted parasitics until they are routed again.
+# Slew is read at SS on the current parasitics, where it ran about 10% above TT in run 16's
+# sign-off timing. Sourced by flow/eco.tcl.
 
 proc pin_center {pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -29,7 +34,7 @@ proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Returns one line for each buffer inserted. threshold is in ps, as the SDC's time unit.
+# Returns one line for each net split. threshold is in ps, as the SDC's time unit.
 proc repair_clock_slew {threshold} {
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -76,14 +81,72 @@ proc repair_clock_slew {threshold} {
         set gy [expr {$gy + [lindex $at 1]}]
       }
     }
-    set place [list [format %.3f [expr {$gx / [llength $group]}]] [format %.3f [expr {$gy / [llength $group]}]]]
-    set cell [expr {[llength $group] > 12 ? "BUFx12_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
-    set buffer_name clock_slew_${index}
-    insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -net $net -load_pins $group \
-      -location $place -buffer_name $buffer_name -net_name ${buffer_name}_net
-    lappend lines [format "%-60s %4d %4d %4d %7.1f %6.1f  %s at %s" $name $all [llength $entries] \
-      [llength $group] $worst [manhattan $driver_at $centre] $cell $place]
-    incr index
+    set place [list [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
+    if {$all == [llength $group]} {
+      move_inst_to $driver $place
+      set action "driver moved"
+    } else {
+      clone_driver $driver clock_slew_${index} $group $place
+      set action "copy of driver"
+      incr index
+    }
+    lappend lines [format "%-60s %4d %4d %4d %7.1f %6.1f  %s %s at %.3f %.3f" $name $all [llength $entries] \
+      [llength $group] $worst [manhattan $driver_at $centre] [[$driver getMaster] getName] $action {*}$place]
   }
   return $lines
+}
+
+# a cell's centre to (x, y) in microns, as a legal placement still to be made
+proc move_inst_to {inst place} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set x [expr {round([lindex $place 0] * $dbu - [$master getWidth] / 2.0)}]
+  set y [expr {round([lindex $place 1] * $dbu - [$master getHeight] / 2.0)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# a copy of a clock driver at (x, y) for the given load pins, its inputs on the driver's input nets
+proc clone_driver {driver name loads place} {
+  set block [ord::get_db_block]
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create $block $master $name]
+  if {$copy eq "NULL"} {
+    error "clock slew: could not create $name"
+  }
+  set out_net [odb::dbNet_create $block ${name}_net]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set twin [$copy findITerm [$mterm getName]]
+    if {[$iterm isInputSignal]} {
+      if {[$iterm getNet] eq "NULL"} {
+        error "clock slew: [$driver getName]/[$mterm getName] is not connected"
+      }
+      $twin connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      if {$output ne ""} {
+        error "clock slew: [$driver getName] has more than one output"
+      }
+      set output [$iterm getNet]
+      $twin connect $out_net
+    }
+  }
+  if {$output eq ""} {
+    error "clock slew: [$driver getName] drives nothing"
+  }
+  $out_net setSigType [$output getSigType]
+  foreach load $loads {
+    set iterm [sta::sta_to_db_pin $load]
+    if {[$iterm getNet] ne $output} {
+      error "clock slew: [get_full_name $load] is not on [$output getName]"
+    }
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  move_inst_to $copy $place
 }

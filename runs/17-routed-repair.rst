@@ -51,3 +51,12 @@ On the flow's extraction of the new wires, SS setup and FF hold:
 The repair took the failing endpoints from 482 to 184 and the total from -4.8 to -1.8 ns, but not the worst, and it made hold worse. The worst setup path now starts at ``u_combine.products[264]``, on the leaf ``clknet_leaf_14_u_combine.product_clk``, whose split moved 26 of its 30 registers behind a new ``BUFx12``: the product register is clocked at 377.3 ps at SS, against 294.4 ps at its capture register, ``u_combine.latest_differences[14]``. The six hold misses that the report lists all end at scan inputs, between registers of the combine's output stage, the reader, the egress buffer and lane 1's receiver, each a group whose leaves the split divided; the worst, ``u_combine.out_prb[188]`` to ``u_combine.out_prb[67]``, launches at 215.5 ps and captures at 284.8 ps at FF, 21.0 ps short. Which side of each pair sits behind a new buffer was not traced. The repair could not see these shifts: once a net's pins change, the timer drops its extracted parasitics, so the resizer timed each new stage with no wire on either side, and put its 11 hold buffers where that view wanted them.
 
 So a split must not add a stage. ``flow/clock_slew.tcl`` now gives the far loads a copy of the leaf driver itself, with its inputs on the driver's own input nets, so that they stay at the same depth of the tree, and moves the driver instead where every load is far. That stage has not been routed.
+
+Sign-off checks on the GDS
+--------------------------
+
+``signoff run signoff/guava_ulc.toml --only lvs,equiv,drc,routing,parasitics,corners,slack,electrical,clocks --out build/signoff17 -j 11`` ran on run 17's filled GDS from the checkout of commit 7b56ad7, beside the next repair stage for its first 20 minutes (``excerpts/17-signoff-partial.txt``). It is no sign-off, and ``runs/signoff.csv`` is not rewritten.
+
+- ``equiv`` passes: the repaired netlist, with its copied and moved clock cells, matches the RTL with ``scan_en`` at 0.
+- ``drc`` fails, where run 16's GDS passed: in the same 122 windows, 28,436 markers of ``V1.M2.EN.2`` (V1 enclosed by M2 on one side), 3,060 of ``M3.S.6``, 582 of ``M2.S.6``, 32 of ``V1.S.3`` and 2 of ``M2.S.2``, spread over the die, none of which stock blocks break. At the first ``V1.M2.EN.2`` marker the new route has a ``VIA12`` stacked under a ``VIA23`` on an ``OAI21x1`` pin, whose M2 is only the 28 by 18 nm pad of the two vias; run 16's route reached that pin without a via there. The router's passes over ``eco_placed.odb`` started from a database that had been routed once, with its wires taken off in the same session, where run 16's started from one never routed; what made the router choose these stacks has not been found. One lead, not yet tested, is pin access that a routed database may keep from its first route.
+- ``drc`` and ``lvs`` both fail ``gds/wires``: 22 wires of the database are missing from the GDS. The GDS stage's log warns of 22 M2 paths in ``final.def`` joined for short begin or end segments, and run 16's had none.

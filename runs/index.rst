@@ -186,3 +186,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 0 (router; sign-off ``drc`` passes in 122 of 609 windows)
      - 19,697
      - 132,665
+   * - :doc:`17-routed-repair`
+     - repair on run 16's routed database (clock slew split by a new stage, useful skew), detailed route again, filled, GDS
+     - -67.7
+     - -1,758
+     - -21.0
+     - 0
+     - 0 (router)
+     - 19,710
+     - 132,739

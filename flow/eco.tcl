@@ -85,9 +85,11 @@ write_text $out/eco_clock_slew.txt "net                                         
 puts "eco: [llength $slew_buffers] clock nets split for slew"
 
 # electrical repair next; scan_en and test_mode are released while it runs, since the resizer
-# skips nets held by case analysis
+# skips nets held by case analysis. Slew and capacitance are repaired to 15% below their limits:
+# run 17's second route took three nets that were clean on run 16's wires to 0.35 ns at SS, 10%
+# over the 0.32 ns limit.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -repair_tns 100 -max_utilization 70

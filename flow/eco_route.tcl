@@ -39,8 +39,10 @@ puts "eco_route: wires taken off $stripped nets, every net has guides"
 detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco detailed route violations: $violations"
-# the routed database is kept before extraction, which takes several minutes
-write_db $out/eco_routed.odb
+# The routed database is written before extraction. Written after it, as up to commit 7b56ad7, the
+# database had lost part of the router's wiring: run 17's DEF from it was half the size of the one
+# from the database written here, and its GDS failed the sign-off command's drc and lvs.
+write_db $out/eco.odb
 
 # timing on the new wires
 define_process_corner -ext_model_index 0 X
@@ -59,7 +61,6 @@ close $file
 puts "$size\n[exec head -9 $out/eco_setup.txt]"
 puts [exec head -9 $out/eco_hold.txt]
 
-write_db $out/eco.odb
 if {$violations > 0} {
   error "eco_route: $violations routing violations left, see $out/eco_drc.rpt"
 }

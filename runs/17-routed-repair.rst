@@ -58,5 +58,13 @@ Sign-off checks on the GDS
 ``signoff run signoff/guava_ulc.toml --only lvs,equiv,drc,routing,parasitics,corners,slack,electrical,clocks --out build/signoff17 -j 11`` ran on run 17's filled GDS from the checkout of commit 7b56ad7, beside the next repair stage for its first 20 minutes (``excerpts/17-signoff-partial.txt``). It is no sign-off, and ``runs/signoff.csv`` is not rewritten.
 
 - ``equiv`` passes: the repaired netlist, with its copied and moved clock cells, matches the RTL with ``scan_en`` at 0.
-- ``drc`` fails, where run 16's GDS passed: in the same 122 windows, 28,436 markers of ``V1.M2.EN.2`` (V1 enclosed by M2 on one side), 3,060 of ``M3.S.6``, 582 of ``M2.S.6``, 32 of ``V1.S.3`` and 2 of ``M2.S.2``, spread over the die, none of which stock blocks break. At the first ``V1.M2.EN.2`` marker the new route has a ``VIA12`` stacked under a ``VIA23`` on an ``OAI21x1`` pin, whose M2 is only the 28 by 18 nm pad of the two vias; run 16's route reached that pin without a via there. The router's passes over ``eco_placed.odb`` started from a database that had been routed once, with its wires taken off in the same session, where run 16's started from one never routed; what made the router choose these stacks has not been found. One lead, not yet tested, is pin access that a routed database may keep from its first route.
+- ``drc`` fails, where run 16's GDS passed: in the same 122 windows, 28,436 markers of ``V1.M2.EN.2`` (V1 enclosed by M2 on one side), 3,060 of ``M3.S.6``, 582 of ``M2.S.6``, 32 of ``V1.S.3`` and 2 of ``M2.S.2``, spread over the die, none of which stock blocks break. At the first ``V1.M2.EN.2`` marker the GDS has a ``VIA12`` stacked under a ``VIA23`` on an ``OAI21x1`` pin, whose M2 is only the 28 by 18 nm pad of the two vias.
 - ``drc`` and ``lvs`` both fail ``gds/wires``: 22 wires of the database are missing from the GDS. The GDS stage's log warns of 22 M2 paths in ``final.def`` joined for short begin or end segments, and run 16's had none.
+- ``electrical``: 77 pins over the 0.32 ns slew limit at SS, 42 at TT and 60 at FF (worst 0.374 ns at FF), on three nets with 20 to 31 of their loads over, which were in run 16's netlist with the same pins but not among its slow nets: the second route gave them slower wires, and the repair, which buffered the ten nets over the limit on run 16's wires, works with no margin below the limit.
+- ``slack``: setup -67.6 ps at SS on 184 endpoints (TNS -1.76 ns), as the flow read it, and hold misses at every corner on the scan paths above: -10.1 ps at SS on one endpoint, -16.7 ps at TT on 4 and -21.0 ps at FF on 8.
+- ``parasitics`` and ``corners`` pass. ``clocks`` had not ended when this record was written.
+
+Why the GDS broke
+-----------------
+
+``flow/eco_route.tcl`` wrote the routed database twice: ``eco_routed.odb`` right after the router, and ``eco.odb``, which the fill stage reads, after extraction and the timing reports. The DEF that the fill stage wrote from ``eco.odb`` is 99.5 MB; the same stage run by hand on ``eco_routed.odb`` (``FLOW_DIR=build/flowG FINISH_FROM=eco_routed``) wrote one of 187.2 MB, as large as run 16's (187.1 MB), and its GDS stream gave no joined-path warning. The database written after extraction had lost part of the router's wiring, which the fill stage's own comment already says of extraction. The stage now writes ``eco.odb`` before extraction. The drc and lvs of the GDS from ``eco_routed.odb`` are in the next section.

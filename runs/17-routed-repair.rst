@@ -62,9 +62,15 @@ Sign-off checks on the GDS
 - ``drc`` and ``lvs`` both fail ``gds/wires``: 22 wires of the database are missing from the GDS. The GDS stage's log warns of 22 M2 paths in ``final.def`` joined for short begin or end segments, and run 16's had none.
 - ``electrical``: 77 pins over the 0.32 ns slew limit at SS, 42 at TT and 60 at FF (worst 0.374 ns at FF), on three nets with 20 to 31 of their loads over, which were in run 16's netlist with the same pins but not among its slow nets: the second route gave them slower wires, and the repair, which buffered the ten nets over the limit on run 16's wires, works with no margin below the limit.
 - ``slack``: setup -67.6 ps at SS on 184 endpoints (TNS -1.76 ns), as the flow read it, and hold misses at every corner on the scan paths above: -10.1 ps at SS on one endpoint, -16.7 ps at TT on 4 and -21.0 ps at FF on 8.
-- ``parasitics`` and ``corners`` pass. ``clocks`` had not ended when this record was written.
+- ``parasitics`` and ``corners`` pass.
+- ``clocks``: 32 of 20,517 clock pins over 60 ps at TT, worst 80.2 ps at ``u_reader.section_slot[3]``, against 54 and 249.0 ps on run 16. All 32 are registers of the combine's ``out_prb`` and ``partners`` and the reader's ``section_slot``, on leaves that the split gave a new ``BUFx8`` or ``BUFx12``; the lane receivers' port registers are now within the limit.
 
 Why the GDS broke
 -----------------
 
-``flow/eco_route.tcl`` wrote the routed database twice: ``eco_routed.odb`` right after the router, and ``eco.odb``, which the fill stage reads, after extraction and the timing reports. The DEF that the fill stage wrote from ``eco.odb`` is 99.5 MB; the same stage run by hand on ``eco_routed.odb`` (``FLOW_DIR=build/flowG FINISH_FROM=eco_routed``) wrote one of 187.2 MB, as large as run 16's (187.1 MB), and its GDS stream gave no joined-path warning. The database written after extraction had lost part of the router's wiring, which the fill stage's own comment already says of extraction. The stage now writes ``eco.odb`` before extraction. The drc and lvs of the GDS from ``eco_routed.odb`` are in the next section.
+``flow/eco_route.tcl`` wrote the routed database twice: ``eco_routed.odb`` right after the router, and ``eco.odb``, which the fill stage reads, after extraction and the timing reports. The DEF that the fill stage wrote from ``eco.odb`` is 99.5 MB; the same stage run by hand on ``eco_routed.odb`` (``FLOW_DIR=build/flowG FINISH_FROM=eco_routed``) wrote one of 187.2 MB, as large as run 16's (187.1 MB), and its GDS stream gave no joined-path warning. The database written after extraction had lost part of the router's wiring, which the fill stage's own comment already says of extraction. The stage now writes ``eco.odb`` before extraction. ``signoff run --only drc,lvs --out build/signoff17g`` on the GDS from ``eco_routed.odb`` passes both: no marker beyond the rules that stock blocks break in the same 122 windows, and every wire of the database in the GDS (``excerpts/17-signoff-drc-lvs.txt``; its two FAIL lines are the pending rows for the misses above, which had nothing left to cover and are now removed). So the second route itself is clean, and run 17's routed result is that GDS, in ``build/flowG``, with the timing and clock figures above, which the lost wiring moved by less than a picosecond at the worst setup endpoint (flow's extraction -67.65 ps on the full database, sign-off -67.65 ps on the damaged one).
+
+What comes next
+---------------
+
+The repair has run again on run 16's routed database with the driver-copy split, and now with 15% margins on slew and capacitance, so that its ``eco_placed.odb`` is ready for ``make eco_route``. Two blind spots stay in the stage and are not yet answered: every net whose pins change loses its extracted parasitics, so the setup and hold repair after the split and the buffering still time those nets without wires, and the route after the repair takes over four hours. A repair pass on the global route's estimate of the changed nets, before the detailed route, is the next change to weigh.

@@ -8,11 +8,12 @@ Routed and filled design of run 16 (`runs/16-slvt-clock-tree.rst`), the present 
 
 ## Status
 
-The design is not signed off. Run 16 (`runs/16-slvt-clock-tree.rst`) took the present RTL (commit a915528) from synthesis to a routed, filled GDS with the flow of commit d0bb794: the detailed route ended with no violation after 3 h 45 min on 8 threads (`runs/excerpts/16-route.txt`). As routed, with no repair on routed parasitics, `core_clk` misses setup by 66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold by 1.1 ps on one endpoint at FF, the same in the flow's extraction and in the sign-off command's timing reports; the worst paths end in the combine's bank registers. Run 11 on the frozen RTL had missed by 104.5 ps on 886 endpoints. Run 17 (`runs/17-routed-repair.rst`) repaired that routed database (`ECO_USEFUL_SKEW=1 make eco`, flow scripts of commit d3a34f9): eight gated branches clocked later, 33 clock leaf nets split for slew by a new buffer stage in front of their far registers, then slew, setup and hold repair, for +0.004 ps in the resizer's view (`runs/excerpts/17-eco.txt`). Routed again from its guides (`make eco_route`, no violation, 4 h 14 min at 45.4 GB), filled and streamed, it reads setup -67.7 ps on 184 endpoints at SS (TNS -1.8 ns, from -4.8 ns on 482) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint at FF, in the flow's extraction (`runs/excerpts/17-route.txt`). The worst paths run between registers that the split put behind a new stage and their neighbours, clocked 69 to 83 ps apart, which the repair could not see, since a split net loses its extracted parasitics. The split now copies the leaf driver instead, so that the far registers stay at the same depth of the tree; that version has not been routed. Run 17's GDS also fails the sign-off command's `drc` and `lvs`, which run 16's passed: the new route stacks V1 under V2 on cell pins with too little M2 around them (28,436 `V1.M2.EN.2` markers and fewer of four other rules in the 122 windows checked), and 22 of its wires are missing from the GDS, at M2 paths that the GDS stage joined for their short end segments (`runs/17-routed-repair.rst`, `runs/excerpts/17-signoff-partial.txt`). Until the routed repair's route is clean, run 16's GDS stays the one signed against.
+The design is not signed off. Run 16 (`runs/16-slvt-clock-tree.rst`) took the present RTL (commit a915528) from synthesis to a routed, filled GDS with the flow of commit d0bb794: the detailed route ended with no violation after 3 h 45 min on 8 threads (`runs/excerpts/16-route.txt`). As routed, with no repair on routed parasitics, `core_clk` misses setup by 66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold by 1.1 ps on one endpoint at FF, the same in the flow's extraction and in the sign-off command's timing reports; the worst paths end in the combine's bank registers. Run 11 on the frozen RTL had missed by 104.5 ps on 886 endpoints. Run 17 (`runs/17-routed-repair.rst`) repaired that routed database (`ECO_USEFUL_SKEW=1 make eco`, flow scripts of commit d3a34f9): eight gated branches clocked later, 33 clock leaf nets split for slew by a new buffer stage in front of their far registers, then slew, setup and hold repair, for +0.004 ps in the resizer's view (`runs/excerpts/17-eco.txt`). Routed again from its guides (`make eco_route`, no violation, 4 h 14 min at 45.4 GB), filled and streamed, it reads setup -67.7 ps on 184 endpoints at SS (TNS -1.8 ns, from -4.8 ns on 482) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint at FF, in the flow's extraction (`runs/excerpts/17-route.txt`). The worst paths run between registers that the split put behind a new stage and their neighbours, clocked 69 to 83 ps apart, which the repair could not see, since a split net loses its extracted parasitics. The split now copies the leaf driver instead, so that the far registers stay at the same depth of the tree; that version has not been routed. Sign-off checks on run 17's GDS (`runs/excerpts/17-signoff-partial.txt`): `equiv`, `parasitics` and `corners` pass; `slack` reads the same setup and hold misses at SS, TT and FF; `electrical` has 77 pins over 0.32 ns at SS on three nets that the second route made slower; `clocks` has 32 pins over 60 ps at TT, worst 80.2 ps, against 54 and 249.0 ps on run 16. Its first GDS failed `drc` and `lvs`, because the fill stage read a database written after extraction, which had lost part of the router's wiring; filled from the database written before extraction, the same route passes both (`runs/excerpts/17-signoff-drc-lvs.txt`), and the routed repair now writes it so. The repair has run again with the driver-copy split and 15% slew margins (`runs/excerpts/18-eco.txt`); its route has not.
 
 A whole `signoff run signoff/guava_ulc.toml --record` on run 16's GDS (`runs/excerpts/16-signoff-whole.txt`, figures in `runs/signoff.csv`) ended SIGNOFF FAIL: 25 checks passed (among them `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `ir`, `power` at 78.9 mW, `crossings`, `sdc`, `constrained`, `exceptions`, `bench`, `coverage` and `mutants`); `slack` and `electrical` are open as listed, and `clocks` failed on an unlisted miss, now listed: 54 of 20,517 clock pins over the 60 ps slew limit at TT, worst 249.0 ps at a register of lane 3's receiver, on an `rx_clk3` net whose BUFx16f drives 15 pins up to about 107 um away. The sign-off run's TT table shows the others at the port registers of every lane's receiver and at registers of the combine, reader, egress and control on `core_clk`. Run 11's tree had every clock pin within the limit. The flow repairs no clock net after the tree, and the constraints give it no clock-path slew limit to work to; that is the next change to the tree and ECO stages.
 
 Closed:
+- The routed repair's second route (run 17): no router violation, and `drc` and `lvs` pass on its GDS once it is filled from the database written before extraction, as `flow/eco_route.tcl` now writes it (`runs/excerpts/17-signoff-drc-lvs.txt`).
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on. Two changes since, both for timing with their reports in the commit messages: the egress select copies (commit a458c2b) and the combine's registers on the clocks of their stages (commit a915528). All twelve bench runs pass on each, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24, and `make lockstep` runs the new combine beside the frozen one (8 seeds of 1 M cycles, no mismatch; `make lockstep-bad` fails on a planted fault).
 - Detailed routing of the present RTL (run 16): no violation, in 3 h 45 min on 8 threads at a peak of 45.3 GB resident, with jemalloc as the allocator; run 11 routed the frozen RTL in 2 h 39 min at 41.8 GB, and with the C library's allocator the router was on course to exceed the machine's memory.
 - On run 16's routed design, with the SS and FF parasitics of its sign-off run (`runs/excerpts/16-own-checks.txt`): every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 33.6 ps and 154.3 ps), the `core_clk` mean insertion delay 314.7 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (11.64%). Run 11's routed design passed the same, but for its 85.6 ps of register skew.
@@ -29,15 +30,14 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- The routed repair's detailed route (run 17): `drc` fails with 28,436 `V1.M2.EN.2` markers, 3,060 `M3.S.6`, 582 `M2.S.6`, 32 `V1.S.3` and 2 `M2.S.2` in 122 windows, none of which run 16's first route had, and `drc` and `lvs` fail on 22 wires missing from the GDS. The cause is not found (`runs/17-routed-repair.rst`).
 - Timing. Routed and extracted (run 16, no repair on routed parasitics): setup -66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold -1.1 ps on one endpoint at FF, in the flow's extraction and in the sign-off run's timing reports alike (`runs/excerpts/16-route.txt`). Nine of the ten worst end in the combine's bank registers and its `latest_differences` loop. Run 17 repaired that database and routed it again: -67.7 ps on 184 endpoints (TNS -1.8 ns) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint, in the flow's extraction (`runs/excerpts/17-route.txt`), the worst from `u_combine.products[264]`, which its slew split clocked 83 ps after the capture register. The next runs are the repair with the driver-copy split (`make eco`), its route (over four hours on 8 threads, about 45 GB, nothing else beside it) once the route's DRC cause above is settled, fill and GDS, and a whole sign-off run.
-- Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over.
-- `electrical`: 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. The routed repair repairs slew and capacitance again, and is not yet routed.
+- Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over. On run 17, after the repair's split by a new stage and its second route: 32 pins over, worst 80.2 ps, all on the combine's output and the reader's section registers, whose leaves got the new stage.
+- `electrical`: 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. Run 17: 77 at SS, 42 at TT and 60 at FF (worst 0.374 ns), on three nets with the same pins as in run 16 whose second route was slower; the repair now works 15% below the limits, not yet routed.
 - The `core_clk` tree: the registers' clock arrivals at SS spread over 114.6 ps on run 16's routed design (258.9 to 373.6 ps), against 80 ps, after 91.7 ps on placement parasitics; run 11's routed design read 85.6 ps. Two trials of clocking the earliest registers later after the tree did not narrow it (`runs/16-slvt-clock-tree.rst`). The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9. Run 16 ran the present RTL (commit a915528) with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the present RTL (commit a915528) on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered.
+The figures below name their runs. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9, and its `drc` and `lvs` again, on a GDS that the fill and GDS scripts of commit 13c7865 wrote by hand from its database written before extraction (`build/flowG`), the checkout of commit 38dcc8c. The repair of `runs/excerpts/18-eco.txt` ran the stage scripts of commit 38dcc8c. Run 16 ran the present RTL (commit a915528) with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the present RTL (commit a915528) on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered.
 
 ## Targets
 
@@ -55,9 +55,9 @@ The figures below name their runs. Run 17 repaired run 16's routed database and 
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
 | `rx_clkN` setup | 0 ps | more than +888 ps, routed (run 16); more than +1,170 ps (run 07) | runs 16, 07 |
 | Global route overflow | 0 | 0 | runs 16, 07, 10 |
-| Detailed route violations | 0 | 0 in the router, after 4 h 3 min at 45.4 GB (run 17, the routed repair; sign-off `drc` fails, see the next row); 0, after 3 h 45 min at 45.3 GB (run 16); 0, after 2 h 39 min at 41.8 GB (run 11); 0 (run 07) | runs 17, 16, 11, 07 |
-| DRC markers beyond the rules that stock blocks break | 0 | 32,112 in 122 of 609 windows, 28,436 of them `V1.M2.EN.2`, and 22 wires missing from the GDS (run 17); 0 in 122 of 609 windows (run 16); 0 in 112 of 560 (run 07) | runs 17, 16, 07, sign-off `drc` |
-| Clock-pin slew | 60 ps at TT | 249.0 ps, 54 pins over (run 16, sign-off `clocks`); within the limit (run 11); 75.4 ps (run 07) | runs 16, 11, 07 |
+| Detailed route violations | 0 | 0, after 4 h 3 min at 45.4 GB (run 17, the routed repair routed again); 0, after 3 h 45 min at 45.3 GB (run 16); 0, after 2 h 39 min at 41.8 GB (run 11); 0 (run 07) | runs 17, 16, 11, 07 |
+| DRC markers beyond the rules that stock blocks break | 0 | 0 in 122 of 609 windows on run 17's GDS from its database written before extraction, 32,112 and 22 wires missing on the one from its database written after (run 17); 0 in 122 of 609 windows (run 16); 0 in 112 of 560 (run 07) | runs 17, 16, 07, sign-off `drc` |
+| Clock-pin slew | 60 ps at TT | 80.2 ps, 32 pins over (run 17); 249.0 ps, 54 pins over (run 16, sign-off `clocks`); within the limit (run 11); 75.4 ps (run 07) | runs 17, 16, 11, 07 |
 | Power, sustained workload at SS | none set | 78.9 mW (run 16); 73.2 mW (run 07) | runs 16, 07, sign-off `power` |
 | Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 314.7 ps, 114.6 ps (run 16); 347.6 ps, 85.6 ps (run 11); 359.8 ps, 94.3 ps (run 07) | routed, `scripts/clock_tree_report.tcl` |
 | Mean insertion delay of `core_clk` after the tree, placement parasitics | 350 ps | 333.1 ps (run 16, SLVT tree), 388.5 ps (run 15), 373.5 ps (run 12) | tree stage report |

@@ -74,3 +74,5 @@ What comes next
 ---------------
 
 The repair has run again on run 16's routed database with the driver-copy split, and now with 15% margins on slew and capacitance, so that its ``eco_placed.odb`` is ready for ``make eco_route``. Two blind spots stay in the stage and are not yet answered: every net whose pins change loses its extracted parasitics, so the setup and hold repair after the split and the buffering still time those nets without wires, and the route after the repair takes over four hours. A repair pass on the global route's estimate of the changed nets, before the detailed route, is the next change to weigh.
+
+``scripts/eco_grt_view.tcl`` times a repaired database on the global route's estimate of every net, and writes nothing (``excerpts/18-grt-view.txt``). On run 17's routed database, whose guides are those of its repair, it reads setup -68.4 ps on 83 endpoints and hold -27.0 ps on 8 ``core_clk`` endpoints, against -67.7 ps on 184 and -21.0 ps on 7 once routed and extracted: the view that the repair lacked would have shown its worst setup and hold misses before the four-hour route. On run 18's repair it reads setup -58.0 ps on 64 endpoints (TNS -0.89 ns), hold -10.7 ps on 6 ``core_clk`` endpoints, 129 register clock pins over 52 ps at SS (worst 82.0 ps, at the combine's ``out_prb``), and no pin over the 0.32 ns limit. That repair is therefore not worth its route as it stands. The estimate leaves out some pins of scan-enable nets and others (over 1,000 EST-0026 warnings), so its hold figures on scan paths are the least sure.

@@ -63,6 +63,7 @@ Sign-off checks on the GDS
 - ``electrical``: 77 pins over the 0.32 ns slew limit at SS, 42 at TT and 60 at FF (worst 0.374 ns at FF), on three nets with 20 to 31 of their loads over, which were in run 16's netlist with the same pins but not among its slow nets: the second route gave them slower wires, and the repair, which buffered the ten nets over the limit on run 16's wires, works with no margin below the limit.
 - ``slack``: setup -67.6 ps at SS on 184 endpoints (TNS -1.76 ns), as the flow read it, and hold misses at every corner on the scan paths above: -10.1 ps at SS on one endpoint, -16.7 ps at TT on 4 and -21.0 ps at FF on 8.
 - ``parasitics`` and ``corners`` pass.
+- ``routing`` had not ended 75 minutes in, when the run was stopped, since it read the database that had lost part of its wiring (below); it gave no result.
 - ``clocks``: 32 of 20,517 clock pins over 60 ps at TT, worst 80.2 ps at ``u_reader.section_slot[3]``, against 54 and 249.0 ps on run 16. All 32 are registers of the combine's ``out_prb`` and ``partners`` and the reader's ``section_slot``, on leaves that the split gave a new ``BUFx8`` or ``BUFx12``; the lane receivers' port registers are now within the limit.
 
 Why the GDS broke

@@ -2,12 +2,11 @@
 # with registers far from their buffer (run 16: a BUFx16f driving 14 port registers of lane 3's
 # receiver, 9 of them about 67 um away), and their clock pins read up to 249 ps of slew at TT against
 # the sign-off limit of 60 ps. The resizer's slew repair leaves clock nets alone, so each leaf net
-# with a register clock pin over the threshold is split: the loads nearer to the centre of its slow
-# pins than to its driver move to a copy of the driver, placed at their centre, whose inputs join the
-# driver's own input nets, so that the moved registers stay at the same depth of the tree. Where
-# every load is to move, the driver itself moves to their centre. A new stage in front of the far
-# loads, as in run 17, left its worst routed setup and hold paths between registers clocked 69 to
-# 83 ps apart, and the repair that followed saw none of it, since the split nets lose their
+# with a register clock pin over the threshold is split into compact groups of loads (see
+# repair_clock_slew), each driven by the driver or by a copy of it at the group's centre, whose
+# inputs join the driver's own input nets, so that the moved registers stay at the same depth of the
+# tree. A new stage in front of the far loads, as in run 17, left its worst routed setup and hold
+# paths between registers clocked 69 to 83 ps apart, and the repair that followed saw none of it, since the split nets lose their
 # extracted parasitics until they are routed again.
 # Slew is read at SS on the current parasitics, where it ran about 10% above TT in run 16's
 # sign-off timing. Sourced by flow/eco.tcl.
@@ -34,8 +33,40 @@ proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Returns one line for each net split. threshold is in ps, as the SDC's time unit.
-proc repair_clock_slew {threshold} {
+# Splits a list of {pin x y} loads by halves along the longer side of their bounding box until
+# each group spans at most max_span um (width plus height) or holds at most max_loads pins.
+proc split_loads {loads max_span max_loads} {
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] < 2 || ($width + $height <= $max_span && [llength $loads] <= $max_loads)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $max_span $max_loads] \
+    [split_loads [lrange $sorted $half end] $max_span $max_loads]]
+}
+
+proc group_centre {group} {
+  set sx 0.0
+  set sy 0.0
+  foreach load $group {
+    set sx [expr {$sx + [lindex $load 1]}]
+    set sy [expr {$sy + [lindex $load 2]}]
+  }
+  return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+}
+
+# Returns one line for each net with a slow clock pin. threshold is in ps, as the SDC's time unit;
+# the copies are named prefix_N. Run 18's split (loads nearer the slow pins' centre than the
+# driver) gave copies whose loads spread over up to 118 um, and read up to 82 ps on the global
+# route's estimate. Each such net's loads are now cut into groups of at most 40 um of width plus
+# height and 16 pins (run 18: 30 pins within 7 x 14 um read 55 ps); the driver keeps the group
+# nearest to it and moves to that group's centre, and each other group gets a copy at its centre.
+proc repair_clock_slew {threshold {prefix clock_slew}} {
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
     set slew [pin_slew $pin]
@@ -44,55 +75,51 @@ proc repair_clock_slew {threshold} {
       if {![llength $net]} {
         error "clock slew: [get_full_name $pin] has no net"
       }
-      dict lappend slow [get_full_name $net] [list $pin $slew]
+      dict lappend slow [get_full_name $net] $slew
     }
   }
   set lines {}
   set index 0
-  dict for {name entries} $slow {
+  dict for {name slews} $slow {
     set net [get_nets $name]
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} {
       error "clock slew: [llength $drivers] drivers on $name"
     }
     set driver_at [pin_center [lindex $drivers 0]]
-    # the centre of the slow pins
-    set sx 0.0
-    set sy 0.0
-    set worst 0.0
-    foreach entry $entries {
-      lassign [pin_center [lindex $entry 0]] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      set worst [expr {max($worst, [lindex $entry 1])}]
-    }
-    set centre [list [expr {$sx / [llength $entries]}] [expr {$sy / [llength $entries]}]]
-    set slow_names [lmap entry $entries {get_full_name [lindex $entry 0]}]
-    set group {}
-    set gx 0.0
-    set gy 0.0
-    set all 0
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
+    set worst [tcl::mathfunc::max {*}$slews]
+    set loads {}
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      incr all
-      set at [pin_center $load]
-      if {[get_full_name $load] in $slow_names || [manhattan $at $centre] < [manhattan $at $driver_at]} {
-        lappend group $load
-        set gx [expr {$gx + [lindex $at 0]}]
-        set gy [expr {$gy + [lindex $at 1]}]
+      lappend loads [list $load {*}[pin_center $load]]
+    }
+    set groups [split_loads $loads 40.0 16]
+    # the driver keeps the group whose centre is nearest to it
+    set kept 0
+    set nearest ""
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set distance [manhattan [group_centre [lindex $groups $i]] $driver_at]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set kept $i
       }
     }
-    set place [list [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]]
-    set driver [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
-    if {$all == [llength $group]} {
-      move_inst_to $driver $place
-      set action "driver moved"
-    } else {
-      clone_driver $driver clock_slew_${index} $group $place
-      set action "copy of driver"
+    set places {}
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      set place [group_centre $group]
+      if {$i == $kept} {
+        continue
+      }
+      clone_driver $driver ${prefix}_${index} [lmap load $group {lindex $load 0}] $place
       incr index
+      lappend places [format "%.1f,%.1f" {*}$place]
     }
-    lappend lines [format "%-60s %4d %4d %4d %7.1f %6.1f  %s %s at %.3f %.3f" $name $all [llength $entries] \
-      [llength $group] $worst [manhattan $driver_at $centre] [[$driver getMaster] getName] $action {*}$place]
+    set place [group_centre [lindex $groups $kept]]
+    move_inst_to $driver $place
+    lappend lines [format "%-60s %4d %4d %4d %7.1f %6.1f  %s kept %d at %.1f,%.1f, copies at %s" $name [llength $loads] \
+      [llength $slews] [llength $groups] $worst $nearest [[$driver getMaster] getName] \
+      [llength [lindex $groups $kept]] {*}$place [join $places " "]]
   }
   return $lines
 }

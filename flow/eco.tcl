@@ -32,28 +32,8 @@ report_hold $out/eco_hold_before.txt fast
 puts [exec head -9 $out/eco_setup_before.txt]
 puts [exec head -9 $out/eco_hold_before.txt]
 
-# what each cell and net was before the repair
-proc pin_list {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set cell_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set pins_before [$net getName] [pin_list $net]
-}
+source flow/eco_procs.tcl
+snapshot
 
 global_route -start_incremental
 
@@ -81,7 +61,7 @@ if {!$legalized_once} {
   detailed_placement
 }
 set slew_buffers [repair_clock_slew 52.0]
-write_text $out/eco_clock_slew.txt "net                                                          loads slow moved  worst  dist  buffer\n[join $slew_buffers \n]\n"
+write_text $out/eco_clock_slew.txt "net                                                          loads slow groups worst  dist  driver\n[join $slew_buffers \n]\n"
 puts "eco: [llength $slew_buffers] clock nets split for slew"
 
 # electrical repair next; scan_en and test_mode are released while it runs, since the resizer
@@ -99,61 +79,8 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization 70
 set_case_analysis 0 [get_ports scan_en]
 
-# cells that kept their master are locked while the new and resized ones are legalized
-proc cell_changed {inst} {
-  global cell_before
-  set name [$inst getName]
-  if {![dict exists $cell_before $name]} {
-    return 1
-  }
-  lassign [dict get $cell_before $name] master location orient
-  return [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
-}
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  if {[cell_changed $inst]} {
-    incr changed
-    continue
-  }
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: $changed new or changed cells, [llength $locked] placed cells locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-check_macros [keepout_box]
-
-# nets whose pins changed, or whose cells were added, resized or moved, are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[cell_changed [$iterm getInst]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {$dirty} {
-    incr rerouted
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "eco: $rerouted nets to be routed again"
+legalize_changed
+puts "eco: [unroute_changed_nets] nets to be routed again"
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 global_connect
 check_supplies

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/timing_report.tcl
 
-read_db $out/eco_placed.odb
+read_db $out/eco_grt.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl
@@ -10,8 +10,9 @@ set_propagated_clock [all_clocks]
 
 # The router's passes over this database with its other wires in place went past the machine's
 # memory at a fifth of the first pass, on 8 threads and on 4 (run 11). Every signal wire is taken
-# off and the whole design is routed again from its guides, which the global route and the ECO's
-# incremental global route left on every net, as run 11's full route did within 41.8 GB.
+# off and the whole design is routed again from its guides, as run 11's full route did within
+# 41.8 GB. Since run 19 the second repair pass (flow/eco_grt.tcl) has taken the wires off already
+# and written guides for every net from a global route of its own.
 set block [ord::get_db_block]
 set unguided {}
 set stripped 0

@@ -22,7 +22,7 @@ FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 FLOW_TIMING = constraints/func.sdc flow/design_setup.tcl
 FLOW_REPORT = flow/timing_report.tcl
 
-.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_route finish gds floorcheck floorcheck_bad flowcheck_bad
+.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_grt eco_route finish gds floorcheck floorcheck_bad flowcheck_bad
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -36,6 +36,7 @@ cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 detail_route route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco_placed.odb
+eco_grt: $(FLOW_DIR)/eco_grt.odb
 eco_route: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
@@ -60,8 +61,9 @@ $(eval $(call flow_digest,stitch,$(FLOW_DIR)/place.odb flow/stitch.tcl $(FLOW_CO
 $(eval $(call flow_digest,cts,$(FLOW_DIR)/stitch.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,global_route,$(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,detail_route,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
-$(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/useful_skew.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
-$(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_placed.odb flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/useful_skew.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,eco_grt,$(FLOW_DIR)/eco_placed.odb flow/eco_grt.tcl flow/eco_procs.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_grt.odb flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,finish,$(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))
 

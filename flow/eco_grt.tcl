@@ -1,0 +1,125 @@
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/timing_report.tcl
+
+# Second repair pass of the routed ECO, on a global route of every net. The first pass
+# (flow/eco.tcl) repairs on parasitics extracted from the routed wires, and sees none on the nets
+# whose pins it changed, since those have lost their wires: run 18's repair read +0.014 ps of setup
+# in that view and -58.0 ps on the global route's estimate (scripts/eco_grt_view.tcl), with register
+# clock pins up to 82 ps of slew at SS. That view reads each net's guides, and read run 17's routed
+# setup within 1 ps and its hold 6 ps pessimistic; but the resizer cannot repair on it (RSZ-0074, a
+# net whose route reaches one of its two pins). The global router routes only nets without wires: on
+# run 18's repaired database, with the other nets' wires still in place, its estimate read +10.1 ps
+# of setup and -44.6 ps of hold on 895 endpoints, the untouched nets having no wire at all, and
+# repair_timing then stopped with EST-0104. This stage therefore takes every signal wire off, which
+# the detailed route (flow/eco_route.tcl) does in any case, routes every net globally as the global
+# route stage does (flow/global_route.tcl), and repairs as that stage does: slew and capacitance,
+# setup and hold, then legalization of the changed cells and an incremental global route; then the
+# clock slew split, legalized and routed the same way. The detailed route routes every net from the guides written here.
+
+read_db $out/eco_placed.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source flow/design_setup.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source flow/eco_procs.tcl
+source flow/clock_slew.tcl
+
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "eco_grt: wires taken off $stripped nets"
+
+# the layer adjustment of the global route stage
+set_global_routing_layer_adjustment M2-M7 0.25
+utl::teeStringBegin
+global_route -congestion_report_file $out/congestion_eco_grt.rpt -allow_congestion -verbose
+set messages [utl::teeStringEnd]
+set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $messages]
+if {![llength $totals]} {
+  error "eco_grt: no overflow total in the global route's report"
+}
+set overflow [lindex $totals end]
+puts "eco_grt: global route overflow $overflow"
+if {$overflow > 0} {
+  error "eco_grt: $overflow overflow, see $out/congestion_eco_grt.rpt"
+}
+
+proc grt_view {title} {
+  estimate_parasitics -global_routing
+  set setup [slack_of core_clk slow max]
+  set hold [slack_of core_clk fast min]
+  set over 0
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew $pin]
+    if {$slew > 52.0} {
+      incr over
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts [format "eco_grt, %s: core_clk setup %s ps on %d endpoints (TNS %.1f ps), hold %s ps on %d endpoints at FF,\
+    %d register clock pins over 52 ps at SS, worst %.1f ps" $title [lindex $setup 0] [lindex $setup 2] [lindex $setup 1] \
+    [lindex $hold 0] [lindex $hold 2] $over $worst]
+}
+
+# the legalizer stops with a floating-point exception on a one-load insertion until it has placed
+# once in the session (seen in the useful-skew trial of run 16); the database is legal
+detailed_placement
+
+grt_view "before repair"
+report_setup $out/eco_grt_setup_before.txt slow
+report_hold $out/eco_grt_hold_before.txt fast
+
+# slew and capacitance with scan_en and test_mode released, since the resizer skips nets held by
+# case analysis; then setup, and hold in both values of scan_en, as in the first pass. The repair
+# comes straight after the estimate: started after the clock slew split and its incremental global
+# route, with a new estimate between, repair_design stopped with EST-0104 (inconsistent parasitics
+# state) on run 18's and run 19's first passes alike.
+snapshot
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100 -max_utilization 70
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -max_utilization 70
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_utilization 70
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+legalize_changed
+global_route -end_incremental
+grt_view "after repair"
+
+# then clock leaf nets with a register clock pin over 52 ps at SS are split again, on this
+# estimate; the split is not followed by a timing repair (on run 19's first pass, before repair, the
+# split left setup and hold as they were, -201.4 ps and -25.2 ps)
+snapshot
+global_route -start_incremental
+set slew_lines [repair_clock_slew 52.0 clock_slew_grt]
+write_text $out/eco_grt_clock_slew.txt "net                                                          loads slow groups worst  dist  driver\n[join $slew_lines \n]\n"
+puts "eco_grt: [llength $slew_lines] clock nets split for slew"
+legalize_changed
+global_route -end_incremental
+global_connect
+check_supplies
+
+grt_view "after the clock slew split"
+report_setup $out/eco_grt_setup.txt slow
+report_hold $out/eco_grt_hold.txt fast
+set size [report_size]
+set file [open $out/eco_grt_setup.txt a]
+puts $file "\n$size"
+close $file
+puts "$size\n[exec head -9 $out/eco_grt_setup.txt]"
+puts [exec head -9 $out/eco_grt_hold.txt]
+
+write_db $out/eco_grt.odb

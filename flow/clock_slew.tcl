@@ -33,21 +33,23 @@ proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Splits a list of {pin x y} loads by halves along the longer side of their bounding box until
-# each group spans at most max_span um (width plus height) or holds at most max_loads pins.
-proc split_loads {loads max_span max_loads} {
+# Splits a list of {pin x y} loads by halves along the longer side of their bounding box, at most
+# depth times, while a group spans more than max_span um (width plus height) or holds more than
+# max_loads pins.
+proc split_loads {loads max_span max_loads {depth 1}} {
   set xs [lsort -real [lmap load $loads {lindex $load 1}]]
   set ys [lsort -real [lmap load $loads {lindex $load 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $loads] < 2 || ($width + $height <= $max_span && [llength $loads] <= $max_loads)} {
+  if {$depth < 1 || [llength $loads] < 2 || ($width + $height <= $max_span && [llength $loads] <= $max_loads)} {
     return [list $loads]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $max_span $max_loads] \
-    [split_loads [lrange $sorted $half end] $max_span $max_loads]]
+  incr depth -1
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $max_span $max_loads $depth] \
+    [split_loads [lrange $sorted $half end] $max_span $max_loads $depth]]
 }
 
 proc group_centre {group} {
@@ -63,9 +65,13 @@ proc group_centre {group} {
 # Returns one line for each net with a slow clock pin. threshold is in ps, as the SDC's time unit;
 # the copies are named prefix_N. Run 18's split (loads nearer the slow pins' centre than the
 # driver) gave copies whose loads spread over up to 118 um, and read up to 82 ps on the global
-# route's estimate. Each such net's loads are now cut into groups of at most 40 um of width plus
-# height and 16 pins (run 18: 30 pins within 7 x 14 um read 55 ps); the driver keeps the group
-# nearest to it and moves to that group's centre, and each other group gets a copy at its centre.
+# route's estimate. Each such net's loads are now cut in two halves along the longer side of their
+# bounding box, unless they span at most 40 um of width plus height and 16 pins (run 18: 30 pins
+# within 7 x 14 um read 55 ps); the driver keeps the half nearest to it and moves to its centre,
+# and the other half gets a copy at its centre. Cutting further, into groups of 40 um and 16 pins
+# (run 19's first pass), hung up to 20 copies on one net of lane 0's tree, whose inputs then read up
+# to 733 ps of slew at SS on a global route; a net still slow after one cut is cut again by the
+# next pass, one copy at a time.
 proc repair_clock_slew {threshold {prefix clock_slew}} {
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {

@@ -6,16 +6,17 @@ source flow/timing_report.tcl
 # (flow/eco.tcl) repairs on parasitics extracted from the routed wires, and sees none on the nets
 # whose pins it changed, since those have lost their wires: run 18's repair read +0.014 ps of setup
 # in that view and -58.0 ps on the global route's estimate (scripts/eco_grt_view.tcl), with register
-# clock pins up to 82 ps of slew at SS. That view reads each net's guides, and read run 17's routed
-# setup within 1 ps and its hold 6 ps pessimistic; but the resizer cannot repair on it (RSZ-0074, a
-# net whose route reaches one of its two pins). The global router routes only nets without wires: on
-# run 18's repaired database, with the other nets' wires still in place, its estimate read +10.1 ps
-# of setup and -44.6 ps of hold on 895 endpoints, the untouched nets having no wire at all, and
-# repair_timing then stopped with EST-0104. This stage therefore takes every signal wire off, which
-# the detailed route (flow/eco_route.tcl) does in any case, routes every net globally as the global
-# route stage does (flow/global_route.tcl), and repairs as that stage does: slew and capacitance,
-# setup and hold, then legalization of the changed cells and an incremental global route; then the
-# clock slew split, legalized and routed the same way. The detailed route routes every net from the guides written here.
+# clock pins up to 82 ps of slew at SS. That view reads each net's guides; the resizer cannot repair
+# on it (RSZ-0074, a net whose route reaches one of its two pins). The global router, as installed,
+# routes only nets without wires: in the first pass's own session its estimate took the untouched
+# nets as wireless (+10.1 ps of setup, -44.6 ps of hold on 895 endpoints). This stage therefore takes
+# every signal wire off, which the detailed route (flow/eco_route.tcl) does in any case, and routes
+# every net globally as the global route stage does (flow/global_route.tcl). On that route's
+# estimate it splits the clock leaf nets that are still slow (flow/clock_slew.tcl), then repairs
+# slew and capacitance, setup and hold, legalizes the changed cells with the others locked, and
+# routes the changed nets incrementally. The detailed route routes every net from the guides
+# written here. Run 19's first version split after the repair, which left the split's hold misses
+# unrepaired (-24.1 ps on rx_clk0).
 
 read_db $out/eco_placed.odb
 set ::clock_tree_built 1
@@ -56,7 +57,15 @@ if {$overflow > 0} {
 proc grt_view {title} {
   estimate_parasitics -global_routing
   set setup [slack_of core_clk slow max]
-  set hold [slack_of core_clk fast min]
+  set hold_slack ""
+  set hold_failing 0
+  foreach group {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+    lassign [slack_of $group fast min] worst total failing
+    if {$hold_slack eq "" || $worst < $hold_slack} {
+      set hold_slack $worst
+    }
+    incr hold_failing $failing
+  }
   set over 0
   set worst 0.0
   foreach pin [all_registers -clock_pins] {
@@ -66,9 +75,10 @@ proc grt_view {title} {
     }
     set worst [expr {max($worst, $slew)}]
   }
-  puts [format "eco_grt, %s: core_clk setup %s ps on %d endpoints (TNS %.1f ps), hold %s ps on %d endpoints at FF,\
-    %d register clock pins over 52 ps at SS, worst %.1f ps" $title [lindex $setup 0] [lindex $setup 2] [lindex $setup 1] \
-    [lindex $hold 0] [lindex $hold 2] $over $worst]
+  puts [format "eco_grt, %s: core_clk setup %s ps on %d endpoints (TNS %.1f ps), hold %s ps on %d endpoints at FF\
+    (every clock), %d register clock pins over 52 ps at SS (worst %.1f ps), %d pins over their slew limit" $title \
+    [lindex $setup 0] [lindex $setup 2] [lindex $setup 1] $hold_slack $hold_failing $over $worst \
+    [sta::max_slew_violation_count]]
 }
 
 # the legalizer stops with a floating-point exception on a one-load insertion until it has placed
@@ -79,11 +89,23 @@ grt_view "before repair"
 report_setup $out/eco_grt_setup_before.txt slow
 report_hold $out/eco_grt_hold_before.txt fast
 
-# slew and capacitance with scan_en and test_mode released, since the resizer skips nets held by
-# case analysis; then setup, and hold in both values of scan_en, as in the first pass. The repair
-# comes straight after the estimate: started after the clock slew split and its incremental global
-# route, with a new estimate between, repair_design stopped with EST-0104 (inconsistent parasitics
-# state) on run 18's and run 19's first passes alike.
+# clock leaf nets with a register clock pin over 52 ps at SS are split, one cut each
+snapshot
+global_route -start_incremental
+set slew_lines [repair_clock_slew 52.0 clock_slew_grt]
+write_text $out/eco_grt_clock_slew.txt "net                                                          loads slow groups worst  dist  driver\n[join $slew_lines \n]\n"
+puts "eco_grt: [llength $slew_lines] clock nets split for slew"
+legalize_changed
+global_route -end_incremental
+grt_view "after the clock slew split"
+
+# Slew and capacitance with scan_en and test_mode released, since the resizer skips nets held by
+# case analysis; then setup, and hold in both values of scan_en, as in the first pass. The resizer
+# refuses to start (EST-0104, inconsistent parasitics state) while nets edited outside it since the
+# last global-route estimate are marked, and that estimate does not clear the mark (run 19); an
+# estimate on placement is made first to clear it, and the global-route estimate again after it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 snapshot
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 15
@@ -97,22 +119,10 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 legalize_changed
 global_route -end_incremental
-grt_view "after repair"
-
-# then clock leaf nets with a register clock pin over 52 ps at SS are split again, on this
-# estimate; the split is not followed by a timing repair (on run 19's first pass, before repair, the
-# split left setup and hold as they were, -201.4 ps and -25.2 ps)
-snapshot
-global_route -start_incremental
-set slew_lines [repair_clock_slew 52.0 clock_slew_grt]
-write_text $out/eco_grt_clock_slew.txt "net                                                          loads slow groups worst  dist  driver\n[join $slew_lines \n]\n"
-puts "eco_grt: [llength $slew_lines] clock nets split for slew"
-legalize_changed
-global_route -end_incremental
 global_connect
 check_supplies
 
-grt_view "after the clock slew split"
+grt_view "after repair"
 report_setup $out/eco_grt_setup.txt slow
 report_hold $out/eco_grt_hold.txt fast
 set size [report_size]

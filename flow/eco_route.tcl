@@ -40,6 +40,12 @@ puts "eco_route: wires taken off $stripped nets, every net has guides"
 detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco detailed route violations: $violations"
+# A database with violations is kept under another name, so that make does not take it for the
+# stage's result.
+if {$violations > 0} {
+  write_db $out/eco_violations.odb
+  error "eco_route: $violations routing violations left, see $out/eco_drc.rpt"
+}
 # The routed database is written before extraction. Written after it, as up to commit 7b56ad7, the
 # database had lost part of the router's wiring: run 17's DEF from it was half the size of the one
 # from the database written here, and its GDS failed the sign-off command's drc and lvs.
@@ -62,6 +68,3 @@ close $file
 puts "$size\n[exec head -9 $out/eco_setup.txt]"
 puts [exec head -9 $out/eco_hold.txt]
 
-if {$violations > 0} {
-  error "eco_route: $violations routing violations left, see $out/eco_drc.rpt"
-}

@@ -195,3 +195,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 0 (router)
      - 19,710
      - 132,739
+   * - :doc:`19-second-pass`
+     - repair on run 16's routed database in two passes, the second on a new global route of every net (figures on its estimate); detailed route started, no result recorded
+     - -31.9
+     - -370
+     - +5.0
+     - 0
+     - not routed
+     - 19,792
+     - 133,250

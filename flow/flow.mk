@@ -4,10 +4,13 @@ GRT_REPAIR ?= 1
 # the routed database that the filler and final stages start from: eco (repaired and routed again)
 # or route (the detailed route as it came out, with no repair on routed parasitics)
 FINISH_FROM ?= eco
+# the routed repair clocks gated branches later where their launched paths allow (flow/useful_skew.tcl);
+# runs 17 to 19 ran with it, and ECO_USEFUL_SKEW=0 leaves every branch on the tree as built
+ECO_USEFUL_SKEW ?= 1
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*_pkg.sv rtl/*.sv | awk '!seen[$$0]++')
 FLOW_TIME = /usr/bin/time -f "%e s, %M kB"
 
-export FLOW_DIR FLOW_THREADS GRT_REPAIR FINISH_FROM
+export FLOW_DIR FLOW_THREADS GRT_REPAIR FINISH_FROM ECO_USEFUL_SKEW
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 

@@ -67,7 +67,7 @@ The global route's estimate read 9.3 ps optimistic on setup and 5.5 ps pessimist
 Detailed route
 --------------
 
-``make eco_route FLOW_THREADS=8`` started at 06:37 on the final version, alone on the machine; run 17's took 4 h 14 min. The stage now writes its database under ``eco.odb`` only when the router ends with no violation, so that make does not take a failed route for the stage's result. Its result is recorded here once it ends.
+``make eco_route FLOW_THREADS=8`` started at 06:37 on the final version, alone on the machine. Pin access took 5 min 36 s, and the router's first pass 1 h 7 min, ending with 55,675 violations, against 58 min and 56,521 in run 17, whose whole route took 4 h 3 min. At that pace the route would have ended after the session's last hour, so it was stopped after its first pass, with no result (``excerpts/19-route-stopped.txt``). The stage now writes its database under ``eco.odb`` only when the router ends with no violation, so that make does not take a failed route for the stage's result.
 
 What comes next
 ---------------

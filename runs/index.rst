@@ -196,7 +196,7 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 19,710
      - 132,739
    * - :doc:`19-second-pass`
-     - repair on run 16's routed database in two passes, the second on a new global route of every net (figures on its estimate); detailed route started, no result recorded
+     - repair on run 16's routed database in two passes, the second on a new global route of every net (figures on its estimate); detailed route stopped after its first pass, no result
      - -31.9
      - -370
      - +5.0

@@ -62,6 +62,8 @@ The first pass, run again so (1,005 s), split the same 33 nets in two each; 478 
 
 The repair buffered 62 nets for slew and capacitance, resized 378 cells (324 to a faster threshold voltage), added 107 buffers, cloned 5 cells, and inserted 32 hold buffers; the design has 133,250 cells and 9,477 taps, 12.0% of them SLVT. Every clock meets hold on this estimate with the 5 ps margin. The worst setup endpoints are the combine's ``latest_differences`` loop and bank 2's registers, as in run 16; the worst path launches from ``u_combine.products`` at 375.0 ps of clock arrival and captures at 320.2 ps, so the later clock that the first pass gave the banks now costs their launched paths. The same stage on the first version of the first pass read -27.5 ps on 24 endpoints, but kept 11 input pins of lane 0's tree over the slew limit (335 to 404 ps), which the repair does not touch on clock nets.
 
+Two trials followed on the same first pass. A second round of setup and hold repair after the first round's incremental global route, as the global route stage does, took setup to -26.7 ps on 26 endpoints (TNS -0.26 ns) with hold still met on every clock and no pin over its slew limit (``excerpts/19-second-round.txt``); the stage now has it (commit 3ab5334), and ``make eco_grt`` ran again with it on ``build/flowF`` in 3,063 s, with the same figures: setup -26.7 ps on 26 endpoints (TNS -0.26 ns), hold +5.0 ps on every clock at FF, 2 register clock pins over 52 ps at SS (worst 60.4 ps), no pin over its slew limit, 133,274 cells and 9,477 taps, 12.1% SLVT (``excerpts/19-eco-final.txt``, last part). That database, ``build/flowF/eco_grt.odb``, is the one that ``make eco_route`` reads next. Without useful skew (``ECO_USEFUL_SKEW=0``, both passes, ``excerpts/19-no-skew.txt``) the first pass repaired 463 failing endpoints to -6.6 ps in its own view, and the second read -53.2 ps on 76 endpoints after its repair, the worst in bank 2: the later clock on the banks is worth about 21 ps here, though it costs the products' paths above, and ``flow/flow.mk`` now sets ``ECO_USEFUL_SKEW`` to 1 unless it is given. That trial's second pass ended with status 1 after its last report, without writing its database; its error message went to a discarded stream.
+
 The global route's estimate read 9.3 ps optimistic on setup and 5.5 ps pessimistic on hold against the routed, extracted result in run 16 (global route stage after repair, -57.5 ps and -6.6 ps, routed -66.8 ps and -1.1 ps).
 
 Detailed route
@@ -72,4 +74,4 @@ Detailed route
 What comes next
 ---------------
 
-Fill, GDS and sign-off of the route. Two questions stay open in the repair itself: whether the first pass's later clock on the combine's banks should be undone where their launched paths now miss, and the loop in ``latest_differences``, which no repair has brought within 15 ps since run 16.
+The detailed route of ``build/flowF/eco_grt.odb`` (``make eco_route``, over four hours on 8 threads with nothing beside it), then fill, GDS (``make gds``), a whole sign-off run and the own checks. The global route's estimate read 9 ps optimistic on setup in run 16, so about -36 ps is to be expected once routed. Why this route's first pass took 16% longer than run 17's is not known. Two questions stay open in the repair itself: whether the first pass's later clock on the combine's banks should be undone where their launched paths now miss, and the loop in ``latest_differences``, which no repair has brought within 15 ps since run 16.

@@ -197,10 +197,10 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 132,739
    * - :doc:`19-second-pass`
      - repair on run 16's routed database in two passes, the second on a new global route of every net (figures on its estimate); detailed route stopped after its first pass, no result
-     - -31.9
-     - -370
+     - -26.7
+     - -262
      - +5.0
      - 0
      - not routed
-     - 19,792
-     - 133,250
+     - 19,794
+     - 133,274

@@ -8,7 +8,7 @@ Routed and filled design of run 16 (`runs/16-slvt-clock-tree.rst`), the present 
 
 ## Status
 
-The design is not signed off. Run 16 (`runs/16-slvt-clock-tree.rst`) took the present RTL (commit a915528) from synthesis to a routed, filled GDS with the flow of commit d0bb794: the detailed route ended with no violation after 3 h 45 min on 8 threads (`runs/excerpts/16-route.txt`). As routed, with no repair on routed parasitics, `core_clk` misses setup by 66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold by 1.1 ps on one endpoint at FF, the same in the flow's extraction and in the sign-off command's timing reports; the worst paths end in the combine's bank registers. Run 11 on the frozen RTL had missed by 104.5 ps on 886 endpoints. Run 17 (`runs/17-routed-repair.rst`) repaired that routed database (`ECO_USEFUL_SKEW=1 make eco`, flow scripts of commit d3a34f9): eight gated branches clocked later, 33 clock leaf nets split for slew by a new buffer stage in front of their far registers, then slew, setup and hold repair, for +0.004 ps in the resizer's view (`runs/excerpts/17-eco.txt`). Routed again from its guides (`make eco_route`, no violation, 4 h 14 min at 45.4 GB), filled and streamed, it reads setup -67.7 ps on 184 endpoints at SS (TNS -1.8 ns, from -4.8 ns on 482) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint at FF, in the flow's extraction (`runs/excerpts/17-route.txt`). The worst paths run between registers that the split put behind a new stage and their neighbours, clocked 69 to 83 ps apart, which the repair could not see, since a split net loses its extracted parasitics. The split now copies the leaf driver instead, so that the far registers stay at the same depth of the tree; that version has not been routed. Sign-off checks on run 17's GDS (`runs/excerpts/17-signoff-partial.txt`): `equiv`, `parasitics` and `corners` pass; `slack` reads the same setup and hold misses at SS, TT and FF; `electrical` has 77 pins over 0.32 ns at SS on three nets that the second route made slower; `clocks` has 32 pins over 60 ps at TT, worst 80.2 ps, against 54 and 249.0 ps on run 16. Its first GDS failed `drc` and `lvs`, because the fill stage read a database written after extraction, which had lost part of the router's wiring; filled from the database written before extraction, the same route passes both (`runs/excerpts/17-signoff-drc-lvs.txt`), and the routed repair now writes it so. Run 19 (`runs/19-second-pass.rst`) adds a second repair pass to the routed ECO, `make eco_grt` (`flow/eco_grt.tcl`): after the first pass on the extracted wires, every signal wire comes off, every net is routed globally again, the clock leaf nets that are still slow are split (one cut a net, with a copy of the leaf driver at the same depth of the tree), and slew, setup and hold are repaired on that route's estimate. On run 16's routed database it reads setup -31.9 ps on 31 endpoints at SS (TNS -0.37 ns), hold +5.0 ps on every clock at FF, 2 register clock pins over 52 ps at SS (worst 60.4 ps) and no pin over its slew limit, all on the global route's estimate, which read 9 ps optimistic on setup against run 16's routed result (`runs/excerpts/19-eco-final.txt`). Three earlier versions failed and are recorded there: a split into many groups that overloaded lane 0's tree (inputs up to 733 ps), a split of every clock net that broke the `core_clk` trees, and a resizer that refused to repair after the split (EST-0104) until an estimate on placement came between. Its detailed route (`make eco_route`, over four hours) was started and stopped after its first pass, since it would not have ended within the session; it has no result, and the route, fill, GDS and sign-off of this repair come next.
+The design is not signed off. Run 16 (`runs/16-slvt-clock-tree.rst`) took the present RTL (commit a915528) from synthesis to a routed, filled GDS with the flow of commit d0bb794: the detailed route ended with no violation after 3 h 45 min on 8 threads (`runs/excerpts/16-route.txt`). As routed, with no repair on routed parasitics, `core_clk` misses setup by 66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold by 1.1 ps on one endpoint at FF, the same in the flow's extraction and in the sign-off command's timing reports; the worst paths end in the combine's bank registers. Run 11 on the frozen RTL had missed by 104.5 ps on 886 endpoints. Run 17 (`runs/17-routed-repair.rst`) repaired that routed database (`ECO_USEFUL_SKEW=1 make eco`, flow scripts of commit d3a34f9): eight gated branches clocked later, 33 clock leaf nets split for slew by a new buffer stage in front of their far registers, then slew, setup and hold repair, for +0.004 ps in the resizer's view (`runs/excerpts/17-eco.txt`). Routed again from its guides (`make eco_route`, no violation, 4 h 14 min at 45.4 GB), filled and streamed, it reads setup -67.7 ps on 184 endpoints at SS (TNS -1.8 ns, from -4.8 ns on 482) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint at FF, in the flow's extraction (`runs/excerpts/17-route.txt`). The worst paths run between registers that the split put behind a new stage and their neighbours, clocked 69 to 83 ps apart, which the repair could not see, since a split net loses its extracted parasitics. The split now copies the leaf driver instead, so that the far registers stay at the same depth of the tree; that version has not been routed. Sign-off checks on run 17's GDS (`runs/excerpts/17-signoff-partial.txt`): `equiv`, `parasitics` and `corners` pass; `slack` reads the same setup and hold misses at SS, TT and FF; `electrical` has 77 pins over 0.32 ns at SS on three nets that the second route made slower; `clocks` has 32 pins over 60 ps at TT, worst 80.2 ps, against 54 and 249.0 ps on run 16. Its first GDS failed `drc` and `lvs`, because the fill stage read a database written after extraction, which had lost part of the router's wiring; filled from the database written before extraction, the same route passes both (`runs/excerpts/17-signoff-drc-lvs.txt`), and the routed repair now writes it so. Run 19 (`runs/19-second-pass.rst`) adds a second repair pass to the routed ECO, `make eco_grt` (`flow/eco_grt.tcl`): after the first pass on the extracted wires, every signal wire comes off, every net is routed globally again, the clock leaf nets that are still slow are split (one cut a net, with a copy of the leaf driver at the same depth of the tree), and slew, setup and hold are repaired on that route's estimate, in two rounds. On run 16's routed database it reads setup -26.7 ps on 26 endpoints at SS (TNS -0.26 ns), hold +5.0 ps on every clock at FF, 2 register clock pins over 52 ps at SS (worst 60.4 ps) and no pin over its slew limit, all on the global route's estimate, which read 9 ps optimistic on setup against run 16's routed result (`runs/excerpts/19-eco-final.txt`). Three earlier versions failed and are recorded there: a split into many groups that overloaded lane 0's tree (inputs up to 733 ps), a split of every clock net that broke the `core_clk` trees, and a resizer that refused to repair after the split (EST-0104) until an estimate on placement came between. Its detailed route (`make eco_route`, over four hours) was started and stopped after its first pass, since it would not have ended within the session; it has no result, and the route, fill, GDS and sign-off of this repair come next.
 
 A whole `signoff run signoff/guava_ulc.toml --record` on run 16's GDS (`runs/excerpts/16-signoff-whole.txt`, figures in `runs/signoff.csv`) ended SIGNOFF FAIL: 25 checks passed (among them `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `ir`, `power` at 78.9 mW, `crossings`, `sdc`, `constrained`, `exceptions`, `bench`, `coverage` and `mutants`); `slack` and `electrical` are open as listed, and `clocks` failed on an unlisted miss, now listed: 54 of 20,517 clock pins over the 60 ps slew limit at TT, worst 249.0 ps at a register of lane 3's receiver, on an `rx_clk3` net whose BUFx16f drives 15 pins up to about 107 um away. The sign-off run's TT table shows the others at the port registers of every lane's receiver and at registers of the combine, reader, egress and control on `core_clk`. Run 11's tree had every clock pin within the limit. The flow then repaired no clock net after the tree, and the constraints give it no clock-path slew limit to work to; since run 17 the repair on the routed database splits the slow leaf nets (`flow/clock_slew.tcl`).
 
@@ -30,14 +30,14 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing. Routed and extracted (run 16, no repair on routed parasitics): setup -66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold -1.1 ps on one endpoint at FF, in the flow's extraction and in the sign-off run's timing reports alike (`runs/excerpts/16-route.txt`). Nine of the ten worst end in the combine's bank registers and its `latest_differences` loop. Run 17 repaired that database and routed it again: -67.7 ps on 184 endpoints (TNS -1.8 ns) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint, in the flow's extraction (`runs/excerpts/17-route.txt`), the worst from `u_combine.products[264]`, which its slew split clocked 83 ps after the capture register. Run 19's two-pass repair reads -31.9 ps on 31 endpoints and hold +5.0 ps on every clock on its own global route (`runs/excerpts/19-eco-final.txt`), the worst again in `latest_differences` and bank 2, and is not yet routed. The next runs are its route (over four hours on 8 threads, about 45 GB, nothing else beside it), fill and GDS, and a whole sign-off run.
+- Timing. Routed and extracted (run 16, no repair on routed parasitics): setup -66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold -1.1 ps on one endpoint at FF, in the flow's extraction and in the sign-off run's timing reports alike (`runs/excerpts/16-route.txt`). Nine of the ten worst end in the combine's bank registers and its `latest_differences` loop. Run 17 repaired that database and routed it again: -67.7 ps on 184 endpoints (TNS -1.8 ns) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint, in the flow's extraction (`runs/excerpts/17-route.txt`), the worst from `u_combine.products[264]`, which its slew split clocked 83 ps after the capture register. Run 19's two-pass repair reads -26.7 ps on 26 endpoints and hold +5.0 ps on every clock on its own global route (`runs/excerpts/19-eco-final.txt`), the worst again in `latest_differences` and bank 2, and is not yet routed. The next runs are its route (over four hours on 8 threads, about 45 GB, nothing else beside it), fill and GDS, and a whole sign-off run.
 - Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over. On run 17, after the repair's split by a new stage and its second route: 32 pins over, worst 80.2 ps, all on the combine's output and the reader's section registers, whose leaves got the new stage. Run 19's repair, not yet routed, reads 2 register clock pins over 52 ps at SS, worst 60.4 ps, on its global route's estimate.
 - `electrical`: 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. Run 17: 77 at SS, 42 at TT and 60 at FF (worst 0.374 ns), on three nets with the same pins as in run 16 whose second route was slower; the repair now works 15% below the limits, not yet routed.
 - The `core_clk` tree: the registers' clock arrivals at SS spread over 114.6 ps on run 16's routed design (258.9 to 373.6 ps), against 80 ps, after 91.7 ps on placement parasitics; run 11's routed design read 85.6 ps. Two trials of clocking the earliest registers later after the tree did not narrow it (`runs/16-slvt-clock-tree.rst`). The lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 19's final repair ran the stage scripts of commit 478c4a6 on run 16's routed database, and its earlier versions those that `runs/19-second-pass.rst` names. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9, and its `drc` and `lvs` again, on a GDS that the fill and GDS scripts of commit 13c7865 wrote by hand from its database written before extraction (`build/flowG`), the checkout of commit 38dcc8c. The repair of `runs/excerpts/18-eco.txt` ran the stage scripts of commit 38dcc8c. Run 16 ran the present RTL (commit a915528) with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the present RTL (commit a915528) on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered.
+The figures below name their runs. Run 19's final repair ran the stage scripts of commit 478c4a6 on run 16's routed database, with the second repair round of commit 3ab5334 in its second pass, and its earlier versions those that `runs/19-second-pass.rst` names. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9, and its `drc` and `lvs` again, on a GDS that the fill and GDS scripts of commit 13c7865 wrote by hand from its database written before extraction (`build/flowG`), the checkout of commit 38dcc8c. The repair of `runs/excerpts/18-eco.txt` ran the stage scripts of commit 38dcc8c. Run 16 ran the present RTL (commit a915528) with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 and 15 that of commit a915528, the present RTL. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the present RTL (commit a915528) on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered.
 
 ## Targets
 
@@ -51,7 +51,7 @@ The figures below name their runs. Run 19's final repair ran the stage scripts o
 | `core_clk` setup at global route, before repair | 0 ps | -147.0 ps (run 16), -95.3 ps (run 15), -157.7 ps (run 12), -121.2 ps (run 09) | runs 16, 15, 12, 09 |
 | `core_clk` setup and hold at global route, after repair | 0 ps | -57.5 ps on 98 endpoints, -6.6 ps (run 16); -55.0 ps on 404, +0.4 ps (run 15); -72.2 ps, +10.0 ps (run 14, two passes); -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 16, 15, 14, 09, 10 |
 | `core_clk` setup and hold, routed, extracted | 0 ps | -67.7 ps on 184 endpoints, -21.0 ps at FF on 7 (flow's extraction, run 17, routed repair with the slew split by a new stage); -66.8 ps on 482 endpoints, -1.1 ps at FF on one (flow and sign-off's timing reports, run 16, no routed repair); -104.5 ps, -3.0 ps (run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 17, 16, 11, 07 |
-| `core_clk` setup and hold after the routed ECO's second pass, on its new global route | 0 ps | -31.9 ps on 31 endpoints, +5.0 ps on every clock, not routed (run 19) | run 19 |
+| `core_clk` setup and hold after the routed ECO's second pass, on its new global route | 0 ps | -26.7 ps on 26 endpoints, +5.0 ps on every clock, not routed (run 19, figures on its global route's estimate; -53.2 ps without useful skew) | run 19 |
 | `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | +0.004 ps, eight gated branches clocked later and 33 clock nets split (run 17, routed since: see the row above); -10.9 ps on 3 endpoints, not routed, six gated branches clocked later within the latest register arrival (run 16); -17.6 ps, not routed, with later clocks on nine gated branches that the skew target does not allow (run 11) | runs 17, 16, 11 |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |
 | `rx_clkN` setup | 0 ps | more than +888 ps, routed (run 16); more than +1,170 ps (run 07) | runs 16, 07 |

@@ -8,7 +8,7 @@ Routed and filled design of run 16 (`runs/16-slvt-clock-tree.rst`), the present 
 
 ## Status
 
-The design is not signed off. Run 16 (`runs/16-slvt-clock-tree.rst`) took the present RTL (commit a915528) from synthesis to a routed, filled GDS with the flow of commit d0bb794: the detailed route ended with no violation after 3 h 45 min on 8 threads (`runs/excerpts/16-route.txt`). As routed, with no repair on routed parasitics, `core_clk` misses setup by 66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold by 1.1 ps on one endpoint at FF, the same in the flow's extraction and in the sign-off command's timing reports; the worst paths end in the combine's bank registers. Run 11 on the frozen RTL had missed by 104.5 ps on 886 endpoints. Run 17 (`runs/17-routed-repair.rst`) repaired that routed database (`ECO_USEFUL_SKEW=1 make eco`, flow scripts of commit d3a34f9): eight gated branches clocked later, 33 clock leaf nets split for slew by a new buffer stage in front of their far registers, then slew, setup and hold repair, for +0.004 ps in the resizer's view (`runs/excerpts/17-eco.txt`). Routed again from its guides (`make eco_route`, no violation, 4 h 14 min at 45.4 GB), filled and streamed, it reads setup -67.7 ps on 184 endpoints at SS (TNS -1.8 ns, from -4.8 ns on 482) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint at FF, in the flow's extraction (`runs/excerpts/17-route.txt`). The worst paths run between registers that the split put behind a new stage and their neighbours, clocked 69 to 83 ps apart, which the repair could not see, since a split net loses its extracted parasitics. The split now copies the leaf driver instead, so that the far registers stay at the same depth of the tree; that version has not been routed. Sign-off checks on run 17's GDS (`runs/excerpts/17-signoff-partial.txt`): `equiv`, `parasitics` and `corners` pass; `slack` reads the same setup and hold misses at SS, TT and FF; `electrical` has 77 pins over 0.32 ns at SS on three nets that the second route made slower; `clocks` has 32 pins over 60 ps at TT, worst 80.2 ps, against 54 and 249.0 ps on run 16. Its first GDS failed `drc` and `lvs`, because the fill stage read a database written after extraction, which had lost part of the router's wiring; filled from the database written before extraction, the same route passes both (`runs/excerpts/17-signoff-drc-lvs.txt`), and the routed repair now writes it so. Run 19 (`runs/19-second-pass.rst`) adds a second repair pass to the routed ECO, `make eco_grt` (`flow/eco_grt.tcl`): after the first pass on the extracted wires, every signal wire comes off, every net is routed globally again, the clock leaf nets that are still slow are split (one cut a net, with a copy of the leaf driver at the same depth of the tree), and slew, setup and hold are repaired on that route's estimate, in two rounds. On run 16's routed database it reads setup -26.7 ps on 26 endpoints at SS (TNS -0.26 ns), hold +5.0 ps on every clock at FF, 2 register clock pins over 52 ps at SS (worst 60.4 ps) and no pin over its slew limit, all on the global route's estimate, which read 9 ps optimistic on setup against run 16's routed result (`runs/excerpts/19-eco-final.txt`). Three earlier versions failed and are recorded there: a split into many groups that overloaded lane 0's tree (inputs up to 733 ps), a split of every clock net that broke the `core_clk` trees, and a resizer that refused to repair after the split (EST-0104) until an estimate on placement came between. Its detailed route (`make eco_route`, over four hours) was started and stopped after its first pass, since it would not have ended within the session; it has no result, and the route, fill, GDS and sign-off of this repair come next.
+The design is not signed off. Run 16 (`runs/16-slvt-clock-tree.rst`) took the present RTL (commit a915528) from synthesis to a routed, filled GDS with the flow of commit d0bb794: the detailed route ended with no violation after 3 h 45 min on 8 threads (`runs/excerpts/16-route.txt`). As routed, with no repair on routed parasitics, `core_clk` misses setup by 66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold by 1.1 ps on one endpoint at FF, the same in the flow's extraction and in the sign-off command's timing reports; the worst paths end in the combine's bank registers. Run 11 on the frozen RTL had missed by 104.5 ps on 886 endpoints. Run 17 (`runs/17-routed-repair.rst`) repaired that routed database (`ECO_USEFUL_SKEW=1 make eco`, flow scripts of commit d3a34f9): eight gated branches clocked later, 33 clock leaf nets split for slew by a new buffer stage in front of their far registers, then slew, setup and hold repair, for +0.004 ps in the resizer's view (`runs/excerpts/17-eco.txt`). Routed again from its guides (`make eco_route`, no violation, 4 h 14 min at 45.4 GB), filled and streamed, it reads setup -67.7 ps on 184 endpoints at SS (TNS -1.8 ns, from -4.8 ns on 482) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint at FF, in the flow's extraction (`runs/excerpts/17-route.txt`). The worst paths run between registers that the split put behind a new stage and their neighbours, clocked 69 to 83 ps apart, which the repair could not see, since a split net loses its extracted parasitics. The split now copies the leaf driver instead, so that the far registers stay at the same depth of the tree; that version has not been routed. Sign-off checks on run 17's GDS (`runs/excerpts/17-signoff-partial.txt`): `equiv`, `parasitics` and `corners` pass; `slack` reads the same setup and hold misses at SS, TT and FF; `electrical` has 77 pins over 0.32 ns at SS on three nets that the second route made slower; `clocks` has 32 pins over 60 ps at TT, worst 80.2 ps, against 54 and 249.0 ps on run 16. Its first GDS failed `drc` and `lvs`, because the fill stage read a database written after extraction, which had lost part of the router's wiring; filled from the database written before extraction, the same route passes both (`runs/excerpts/17-signoff-drc-lvs.txt`), and the routed repair now writes it so. Run 19 (`runs/19-second-pass.rst`) adds a second repair pass to the routed ECO, `make eco_grt` (`flow/eco_grt.tcl`): after the first pass on the extracted wires, every signal wire comes off, every net is routed globally again, the clock leaf nets that are still slow are split (one cut a net, with a copy of the leaf driver at the same depth of the tree), and slew, setup and hold are repaired on that route's estimate, in two rounds. On run 16's routed database it reads setup -26.7 ps on 26 endpoints at SS (TNS -0.26 ns), hold +5.0 ps on every clock at FF, 2 register clock pins over 52 ps at SS (worst 60.4 ps) and no pin over its slew limit, all on the global route's estimate, which read 9 ps optimistic on setup against run 16's routed result (`runs/excerpts/19-eco-final.txt`). Three earlier versions failed and are recorded in `runs/excerpts/19-eco-grt.txt`: a split into many groups that overloaded lane 0's tree (inputs up to 733 ps), a split of every clock net that broke the `core_clk` trees, and a resizer that refused to repair after the split (EST-0104) until an estimate on placement came between. The detailed route (`make eco_route`, over four hours) of its one-round version was started and stopped after the router's first pass, since it would not have ended within the session; it has no result, and the route, fill, GDS and sign-off of the two-round database (`build/flowF/eco_grt.odb`) come next.
 
 A whole `signoff run signoff/guava_ulc.toml --record` on run 16's GDS (`runs/excerpts/16-signoff-whole.txt`, figures in `runs/signoff.csv`) ended SIGNOFF FAIL: 25 checks passed (among them `drc`, `lvs`, `equiv`, `gatesim`, `rtl`, `routing`, `ir`, `power` at 78.9 mW, `crossings`, `sdc`, `constrained`, `exceptions`, `bench`, `coverage` and `mutants`); `slack` and `electrical` are open as listed, and `clocks` failed on an unlisted miss, now listed: 54 of 20,517 clock pins over the 60 ps slew limit at TT, worst 249.0 ps at a register of lane 3's receiver, on an `rx_clk3` net whose BUFx16f drives 15 pins up to about 107 um away. The sign-off run's TT table shows the others at the port registers of every lane's receiver and at registers of the combine, reader, egress and control on `core_clk`. Run 11's tree had every clock pin within the limit. The flow then repaired no clock net after the tree, and the constraints give it no clock-path slew limit to work to; since run 17 the repair on the routed database splits the slow leaf nets (`flow/clock_slew.tcl`).
 

@@ -69,7 +69,16 @@ The global route's estimate read 9.3 ps optimistic on setup and 5.5 ps pessimist
 Detailed route
 --------------
 
-``make eco_route FLOW_THREADS=8`` started at 06:37 on the final version, alone on the machine. Pin access took 5 min 36 s, and the router's first pass 1 h 7 min, ending with 55,675 violations, against 58 min and 56,521 in run 17, whose whole route took 4 h 3 min. At that pace the route would have ended after the session's last hour, so it was stopped after its first pass, with no result (``excerpts/19-route-stopped.txt``). The stage now writes its database under ``eco.odb`` only when the router ends with no violation, so that make does not take a failed route for the stage's result.
+``make eco_route FLOW_THREADS=8`` started at 06:37 on the one-round version, alone on the machine. Pin access took 5 min 36 s, and the router's first pass 1 h 7 min, ending with 55,675 violations, against 58 min and 56,521 in run 17, whose whole route took 4 h 3 min. At that pace the route would have ended after the session's last hour, so it was stopped after its first pass, with no result (``excerpts/19-route-stopped.txt``). The stage now writes its database under ``eco.odb`` only when the router ends with no violation, so that make does not take a failed route for the stage's result.
+
+The final two-round database (``build/flowF/eco_grt.odb``, written by ``make eco_grt`` with the stage scripts of commit 3ab5334) was routed in a later session: ``make eco_route FLOW_THREADS=8`` (``flow/eco_route.tcl`` unchanged since commit 478c4a6), alone on the machine, ended with no violation after 3 h 58 min of routing (56,085, 10,620, 8,340, 393, 9 and 0 violations after the six passes), 14,865 s for the whole stage at a peak of 46.6 GB resident (``excerpts/19-route.txt``). On the flow's extraction of the routed wires:
+
+- ``core_clk`` setup at SS -23.7 ps on 173 endpoints (TNS -1.07 ns), against -26.7 ps on 26 endpoints (TNS -0.26 ns) on the second pass's global-route estimate: the estimate was 3 ps pessimistic on the worst endpoint and optimistic on the count. The worst endpoints are ``u_combine.latest_differences[17]`` (-23.7 ps), lane 0's parser aligner (``units[208]``, -22.2 ps), bank 2 of the combine (-19.0 ps) and tag-queue entries of lanes 1 and 2 (-14.6 to -16.6 ps).
+- Hold at FF met on every clock: +2.7 ps on ``core_clk``, +3.4 to +11.0 ps on the lane clocks.
+- 28 pins over the 0.32 ns slew limit at SS, worst 0.352 ns, against 77 on run 17's second route.
+- Every lane clock with more than 899 ps of setup slack, and 133,274 cells and 9,477 taps, 12.1% of them SLVT.
+
+This is the best routed result so far: from run 16's -66.8 ps on 482 endpoints and run 17's -67.7 ps on 184, with hold met where both missed.
 
 What comes next
 ---------------

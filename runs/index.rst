@@ -196,11 +196,11 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 19,710
      - 132,739
    * - :doc:`19-second-pass`
-     - repair on run 16's routed database in two passes, the second on a new global route of every net (figures on its estimate); detailed route stopped after its first pass, no result
-     - -26.7
-     - -262
-     - +5.0
+     - repair on run 16's routed database in two passes, the second on a new global route of every net, routed again from its guides and extracted (its estimate before the route: -26.7 ps, TNS -262 ps, hold +5.0 ps)
+     - -23.7
+     - -1,069
+     - +2.7
      - 0
-     - not routed
+     - 0 (router)
      - 19,794
      - 133,274

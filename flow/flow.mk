@@ -1,9 +1,10 @@
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
 GRT_REPAIR ?= 1
-# the routed database that the filler and final stages start from: eco (repaired and routed again)
-# or route (the detailed route as it came out, with no repair on routed parasitics)
-FINISH_FROM ?= eco
+# the routed database that the filler and final stages start from: eco_vt (the repaired and routed
+# database after its VT swaps, run 20), eco (repaired and routed again, without the swaps) or route
+# (the detailed route as it came out, with no repair on routed parasitics)
+FINISH_FROM ?= eco_vt
 # the routed repair clocks gated branches later where their launched paths allow (flow/useful_skew.tcl);
 # runs 17 to 19 ran with it, and ECO_USEFUL_SKEW=0 leaves every branch on the tree as built
 ECO_USEFUL_SKEW ?= 1
@@ -25,7 +26,7 @@ FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 FLOW_TIMING = constraints/func.sdc flow/design_setup.tcl
 FLOW_REPORT = flow/timing_report.tcl
 
-.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_grt eco_route finish gds floorcheck floorcheck_bad flowcheck_bad
+.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_grt eco_route eco_vt finish gds floorcheck floorcheck_bad flowcheck_bad eco_vt_bad
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -41,6 +42,7 @@ detail_route route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco_placed.odb
 eco_grt: $(FLOW_DIR)/eco_grt.odb
 eco_route: $(FLOW_DIR)/eco.odb
+eco_vt: $(FLOW_DIR)/eco_vt.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -67,6 +69,7 @@ $(eval $(call flow_digest,detail_route,$(FLOW_DIR)/global_route.odb flow/detail_
 $(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/useful_skew.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,eco_grt,$(FLOW_DIR)/eco_placed.odb flow/eco_grt.tcl flow/eco_procs.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_grt.odb flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,eco_vt,$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef flow/eco_vt.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,finish,$(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))
 
@@ -93,6 +96,14 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.md5
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true $(FLOW_TIME) -o $(FLOW_DIR)/eco_route.time \
 	  $(OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl
 
+# the VT swaps are chosen in one session and applied to a fresh copy of the routed database in another
+$(FLOW_DIR)/eco_vt.odb: $(FLOW_DIR)/eco_vt.md5
+	$(FLOW_TIME) -o $(FLOW_DIR)/eco_vt.time $(OPENROAD) -log $(FLOW_DIR)/eco_vt.log flow/eco_vt.tcl
+	$(FLOW_TIME) -o $(FLOW_DIR)/eco_vt_apply.time $(OPENROAD) -log $(FLOW_DIR)/eco_vt_apply.log flow/eco_vt_apply.tcl
+
+# the routed database's extraction comes with it
+$(FLOW_DIR)/eco.spef: $(FLOW_DIR)/eco.odb ;
+
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/finish.md5
 	$(FLOW_TIME) -o $(FLOW_DIR)/finish.time $(OPENROAD) -log $(FLOW_DIR)/finish.log flow/finish.tcl
 
@@ -110,6 +121,17 @@ floorcheck_bad: $(FLOW_DIR)/place.odb
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 
 # the flow's own entry checks must each stop on a planted fault
+# the routed VT-swap stage must stop on a planted size-up and on a planted exchange of two input nets
+eco_vt_bad: $(FLOW_DIR)/eco.odb
+	mkdir -p $(FLOW_DIR)/vt_bad
+	ln -sf ../eco.odb ../eco.spef $(FLOW_DIR)/vt_bad/
+	for fault in size pins; do \
+	  if FLOW_DIR=$(FLOW_DIR)/vt_bad ECO_VT_BAD=$$fault $(OPENROAD) flow/eco_vt.tcl > $(FLOW_DIR)/vt_bad/$$fault.log 2>&1; then \
+	    echo "eco_vt passed a planted $$fault fault"; exit 1; fi; \
+	  grep -q "changes are not VT swaps of one footprint" $(FLOW_DIR)/vt_bad/$$fault.log || exit 1; \
+	  echo "eco_vt stopped on the planted $$fault fault"; \
+	done
+
 flowcheck_bad: $(FLOW_DIR)/pdn.odb
 	$(OPENROAD) tests/cases/flow_checks_bad.tcl
 

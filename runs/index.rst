@@ -204,3 +204,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 0 (router)
      - 19,794
      - 133,274
+   * - :doc:`20-vt-swap`
+     - VT swaps on run 19's routed database, every wire kept, filled, GDS; flow's extraction
+     - +0.9
+     - 0
+     - +2.7
+     - 0
+     - 0 (router, run 19)
+     - 19,794
+     - 133,274

@@ -27,6 +27,8 @@ The stage took four trials on ``build/flowF``, each on 4 threads beside other wo
 3. With every other move off, 175 VT swaps (and one driver for slew) took setup to +0.91 ps in the resizer's view with hold unchanged, in 503 s at 6.1 GB. ``make finish`` on that database then stopped on 551 nets without wires: in the repair's session, with the global router's incremental mode open, the nets of the swapped cells had lost their wires. An odb swap in a session with nothing else loaded kept the wires of one NAND2's three nets. The swaps are therefore applied in a second session (``flow/eco_vt_apply.tcl``), which checks every net's wire.
 4. The second session applied the 176 swaps of trial 3 in 194 s at 4.7 GB, and every routed net kept its wire.
 
+``make eco_vt_bad`` runs the committed stage on two planted faults after its repair, a size-up of one inverter (``INVx2`` to ``INVx3``) and an exchange of the nets on the two inputs of one NAND2, and stopped on each, naming the cell (``excerpts/20-vt-swap.txt``, last part). A first run of it, with the script as it stood between trials 3 and 4, ended the pin fault on a Tcl parse error (invalid command name ``}``) instead, whose cause was not found; the committed script parses whole in ``tclsh``, and the run above is with it.
+
 Result
 ------
 

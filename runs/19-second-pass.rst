@@ -80,7 +80,7 @@ The final two-round database (``build/flowF/eco_grt.odb``, written by ``make eco
 
 This is the best routed result so far: from run 16's -66.8 ps on 482 endpoints and run 17's -67.7 ps on 184, with hold met where both missed.
 
-What comes next
----------------
+What came next
+--------------
 
-The detailed route of ``build/flowF/eco_grt.odb`` (``make eco_route``, over four hours on 8 threads with nothing beside it), then fill, GDS (``make gds``), a whole sign-off run and the own checks. The global route's estimate read 9 ps optimistic on setup in run 16, so about -36 ps is to be expected once routed. Why this route's first pass took 16% longer than run 17's is not known. Two questions stay open in the repair itself: whether the first pass's later clock on the combine's banks should be undone where their launched paths now miss, and the loop in ``latest_differences``, which no repair has brought within 15 ps since run 16.
+Run 20 (``20-vt-swap``) repaired this route's last setup misses by threshold-voltage swaps that keep every wire, with no new route. Why this route's first pass took longer than run 17's is not known. Two questions stay open in the repair itself: whether the first pass's later clock on the combine's banks should be undone where their launched paths now miss, and the loop in ``latest_differences``, which no repair before run 20's swaps had brought within 15 ps since run 16.

@@ -32,9 +32,9 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing sign-off. Run 20 meets `core_clk` setup (+0.91 ps at SS) and hold (+2.7 ps at FF) in the flow's extraction of its routed wires (`runs/excerpts/20-vt-swap.txt`), but the sign-off command has not yet read it; its last readings are run 17's (setup -67.6 ps at SS, hold -21.0 ps at FF, `runs/excerpts/17-signoff-partial.txt`) and run 16's (-66.8 ps, -1.1 ps). Earlier routed results: Routed and extracted (run 16, no repair on routed parasitics): setup -66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold -1.1 ps on one endpoint at FF, in the flow's extraction and in the sign-off run's timing reports alike (`runs/excerpts/16-route.txt`). Nine of the ten worst end in the combine's bank registers and its `latest_differences` loop. Run 17 repaired that database and routed it again: -67.7 ps on 184 endpoints (TNS -1.8 ns) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint, in the flow's extraction (`runs/excerpts/17-route.txt`), the worst from `u_combine.products[264]`, which its slew split clocked 83 ps after the capture register. Run 19's two-pass repair reads -26.7 ps on 26 endpoints and hold +5.0 ps on every clock on its own global route (`runs/excerpts/19-eco-final.txt`), the worst again in `latest_differences` and bank 2, and is not yet routed. The next runs are its route (over four hours on 8 threads, about 45 GB, nothing else beside it), fill and GDS, and a whole sign-off run.
-- Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over. On run 17, after the repair's split by a new stage and its second route: 32 pins over, worst 80.2 ps, all on the combine's output and the reader's section registers, whose leaves got the new stage. Run 19's repair, not yet routed, reads 2 register clock pins over 52 ps at SS, worst 60.4 ps, on its global route's estimate.
-- `electrical`: run 20 has 26 pins over the 0.32 ns slew limit at SS in the flow's extraction (worst 0.352 ns), not yet read by the sign-off command. 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. Run 17: 77 at SS, 42 at TT and 60 at FF (worst 0.374 ns), on three nets with the same pins as in run 16 whose second route was slower; the repair now works 15% below the limits, not yet routed.
+- Timing sign-off. Run 20 meets `core_clk` setup (+0.91 ps at SS) and hold (+2.7 ps at FF) in the flow's extraction of its routed wires (`runs/excerpts/20-vt-swap.txt`), but the sign-off command has not yet read it; its last readings are run 17's (setup -67.6 ps at SS, hold -21.0 ps at FF, `runs/excerpts/17-signoff-partial.txt`) and run 16's (-66.8 ps, -1.1 ps). Earlier routed results: Routed and extracted (run 16, no repair on routed parasitics): setup -66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold -1.1 ps on one endpoint at FF, in the flow's extraction and in the sign-off run's timing reports alike (`runs/excerpts/16-route.txt`). Nine of the ten worst end in the combine's bank registers and its `latest_differences` loop. Run 17 repaired that database and routed it again: -67.7 ps on 184 endpoints (TNS -1.8 ns) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint, in the flow's extraction (`runs/excerpts/17-route.txt`), the worst from `u_combine.products[264]`, which its slew split clocked 83 ps after the capture register. Run 19's two-pass repair reads -26.7 ps on 26 endpoints and hold +5.0 ps on every clock on its own global route (`runs/excerpts/19-eco-final.txt`), the worst again in `latest_differences` and bank 2, and was routed since (runs 19 and 20 above).
+- Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over. On run 17, after the repair's split by a new stage and its second route: 32 pins over, worst 80.2 ps, all on the combine's output and the reader's section registers, whose leaves got the new stage. Run 19's repair read 2 register clock pins over 52 ps at SS, worst 60.4 ps, on its global route's estimate; the sign-off command has not yet read run 20's GDS.
+- `electrical`: run 20 has 26 pins over the 0.32 ns slew limit at SS in the flow's extraction (worst 0.352 ns), not yet read by the sign-off command. 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. Run 17: 77 at SS, 42 at TT and 60 at FF (worst 0.374 ns), on three nets with the same pins as in run 16 whose second route was slower; the repair now works 15% below the limits.
 - The clock trees: on run 20's routed design, with its sign-off run's parasitics, the `core_clk` registers' clock arrivals at SS spread over 114.3 ps (255.0 to 369.3 ps) and `rx_clk0`'s over 80.1 ps, 0.1 ps over the 80 ps target, where run 16's lane trees were within 75.8 ps and run 19's repair split six `rx_clk0` leaf nets (`runs/excerpts/20-own-checks.txt`). The `core_clk` registers' clock arrivals at SS spread over 114.6 ps on run 16's routed design (258.9 to 373.6 ps), against 80 ps, after 91.7 ps on placement parasitics; run 11's routed design read 85.6 ps. Two trials of clocking the earliest registers later after the tree did not narrow it (`runs/16-slvt-clock-tree.rst`). The other lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.

@@ -40,3 +40,11 @@ On the routed wires' extraction, after the swaps (``excerpts/20-vt-swap.txt``):
 - 133,274 cells and 9,477 taps as before; 12.2% of them SLVT, from 12.1%.
 
 This is the first database of the project whose ``core_clk`` setup and hold both meet in the flow's own extraction of its routed wires. The margin is 0.9 ps: the sign-off command's extraction and timing decide.
+
+What comes next
+---------------
+
+- The sign-off command's reading of run 20's GDS: a run of every check but ``bench``, ``coverage`` and ``mutants`` (unchanged RTL and bench) was started on it with its own output folder.
+- The 26 pins over the slew limit sit on nets whose drivers the stage could not make faster; their repair needs buffers and so a new route of those nets, which the machine's memory has so far allowed only as a route of the whole design (``flow/eco_route.tcl``).
+- ``rx_clk0``'s register skew is 0.1 ps over its target (``excerpts/20-own-checks.txt``). The same stage could move its earliest leaf driver to its slower twin, which keeps the wires and delays only the earliest registers; this is not yet tried, and every lane path has more than 899 ps of setup slack and ``rx_clk0`` 7.2 ps of hold at FF.
+- ``core_clk``'s register skew (114.3 ps against 80 ps) needs work on the tree itself, not on the routed database.

@@ -8,11 +8,11 @@ Routed and filled design of run 20 (`runs/20-vt-swap.rst`), the present RTL, dra
 
 ## Status
 
-The design is not signed off. The newest layout is run 20 (`runs/20-vt-swap.rst`): the present RTL (commit a915528) through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit at SS, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) was started on run 20's GDS (`signoff run signoff/guava_ulc.toml --only ... --out build/signoff20`); when this was written `lock`, `size`, `structure`, `design`, `equiv` and `lvs` had passed and `antenna` was N/A (the kit has no antenna rules), and the rest, among them `slack`, `clocks`, `electrical` and `drc`, had not reported, so the timing of run 20 is not signed off. With the SS and FF parasitics that this run extracted, the flow's own timing script reads the same +0.91 ps and +2.7 ps; that is the project's measurement, not the sign-off command's. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
+The design is not signed off. The newest layout is run 20 (`runs/20-vt-swap.rst`): the present RTL (commit a915528) through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit at SS, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) on run 20's GDS (`runs/excerpts/20-signoff.txt`) passes `slack` in both modes at every corner, for the first time in the project: its worst setup slack is +0.9 ps (func, SS) and its worst hold slack +2.7 ps (FF, both modes), and its one failing item says that the pending row for `slack` must go, which it has. The same run passes `lock`, `size`, `structure`, `design`, `equiv`, `lvs`, `gatesim`, `drc` (122 of 609 windows), `rtl`, `crossings`, `power`, `placement`, `grid`, `ir`, `macros`, `parasitics` and `corners`, finds `antenna` N/A (the kit has no antenna rules), and keeps `electrical` open as listed: 6 pins over the 0.32 ns slew limit at SS, 24 at TT and 26 at FF, on nets for whose drivers the VT-swap stage found no faster twin. When this was written `clocks`, `routing`, `sdc`, `constrained`, `exceptions` and `goals` had not reported. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
 
 
 Closed:
-- `core_clk` setup and hold in the flow's extraction of the routed wires (run 20): +0.91 ps at SS and +2.7 ps at FF, every lane clock met, after VT swaps that keep every wire on run 19's route (`runs/excerpts/20-vt-swap.txt`). The sign-off command's own reading is in the Status section.
+- Timing (run 20): the sign-off command's `slack` passes in both modes at every corner on run 20's GDS, worst setup +0.9 ps (func, SS) and worst hold +2.7 ps (FF) (`runs/excerpts/20-signoff.txt`), as the flow's extraction reads (+0.91 ps, +2.7 ps, `runs/excerpts/20-vt-swap.txt`), after VT swaps that keep every wire on run 19's route.
 - Detailed routing of run 19's two-pass repair: no violation, in 3 h 58 min on 8 threads at a peak of 46.6 GB resident (`runs/excerpts/19-route.txt`).
 - The routed repair's second route (run 17): no router violation, and `drc` and `lvs` pass on its GDS once it is filled from the database written before extraction, as `flow/eco_route.tcl` now writes it (`runs/excerpts/17-signoff-drc-lvs.txt`).
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on. Two changes since, both for timing with their reports in the commit messages: the egress select copies (commit a458c2b) and the combine's registers on the clocks of their stages (commit a915528). All twelve bench runs pass on each, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24, and `make lockstep` runs the new combine beside the frozen one (8 seeds of 1 M cycles, no mismatch; `make lockstep-bad` fails on a planted fault).
@@ -32,9 +32,8 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Timing sign-off. Run 20 meets `core_clk` setup (+0.91 ps at SS) and hold (+2.7 ps at FF) in the flow's extraction of its routed wires (`runs/excerpts/20-vt-swap.txt`), but the sign-off command has not yet read it; its last readings are run 17's (setup -67.6 ps at SS, hold -21.0 ps at FF, `runs/excerpts/17-signoff-partial.txt`) and run 16's (-66.8 ps, -1.1 ps). Earlier routed results: Routed and extracted (run 16, no repair on routed parasitics): setup -66.8 ps on 482 endpoints at SS (TNS -4.8 ns) and hold -1.1 ps on one endpoint at FF, in the flow's extraction and in the sign-off run's timing reports alike (`runs/excerpts/16-route.txt`). Nine of the ten worst end in the combine's bank registers and its `latest_differences` loop. Run 17 repaired that database and routed it again: -67.7 ps on 184 endpoints (TNS -1.8 ns) and hold -21.0 ps on 7 `core_clk` endpoints and -2.2 ps on one `rx_clk1` endpoint, in the flow's extraction (`runs/excerpts/17-route.txt`), the worst from `u_combine.products[264]`, which its slew split clocked 83 ps after the capture register. Run 19's two-pass repair reads -26.7 ps on 26 endpoints and hold +5.0 ps on every clock on its own global route (`runs/excerpts/19-eco-final.txt`), the worst again in `latest_differences` and bank 2, and was routed since (runs 19 and 20 above).
 - Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over. On run 17, after the repair's split by a new stage and its second route: 32 pins over, worst 80.2 ps, all on the combine's output and the reader's section registers, whose leaves got the new stage. Run 19's repair read 2 register clock pins over 52 ps at SS, worst 60.4 ps, on its global route's estimate; the sign-off command has not yet read run 20's GDS.
-- `electrical`: run 20 has 26 pins over the 0.32 ns slew limit at SS in the flow's extraction (worst 0.352 ns), not yet read by the sign-off command. 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. Run 17: 77 at SS, 42 at TT and 60 at FF (worst 0.374 ns), on three nets with the same pins as in run 16 whose second route was slower; the repair now works 15% below the limits.
+- `electrical`: on run 20's GDS the sign-off run reads 6 pins over the 0.32 ns slew limit at SS (worst 0.322 ns), 24 at TT and 26 at FF (worst 0.353 ns), in both modes, on nets for whose drivers the VT-swap stage found no faster twin, such as an SLVT BUFx24 that drives about 60 pins; a repair needs buffers and a new route. 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. Run 17: 77 at SS, 42 at TT and 60 at FF (worst 0.374 ns), on three nets with the same pins as in run 16 whose second route was slower; the repair now works 15% below the limits.
 - The clock trees: on run 20's routed design, with its sign-off run's parasitics, the `core_clk` registers' clock arrivals at SS spread over 114.3 ps (255.0 to 369.3 ps) and `rx_clk0`'s over 80.1 ps, 0.1 ps over the 80 ps target, where run 16's lane trees were within 75.8 ps and run 19's repair split six `rx_clk0` leaf nets (`runs/excerpts/20-own-checks.txt`). The `core_clk` registers' clock arrivals at SS spread over 114.6 ps on run 16's routed design (258.9 to 373.6 ps), against 80 ps, after 91.7 ps on placement parasitics; run 11's routed design read 85.6 ps. Two trials of clocking the earliest registers later after the tree did not narrow it (`runs/16-slvt-clock-tree.rst`). The other lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
@@ -52,7 +51,7 @@ The figures below name their runs. Run 20's VT swaps ran `flow/eco_vt.tcl` and `
 | `core_clk` setup after the tree | 0 ps | -31.6 ps (run 16), -37.7 ps (run 15), -48.1 ps (run 12, frozen RTL), -47.6 ps (run 10) | runs 16, 15, 12, 10 |
 | `core_clk` setup at global route, before repair | 0 ps | -147.0 ps (run 16), -95.3 ps (run 15), -157.7 ps (run 12), -121.2 ps (run 09) | runs 16, 15, 12, 09 |
 | `core_clk` setup and hold at global route, after repair | 0 ps | -57.5 ps on 98 endpoints, -6.6 ps (run 16); -55.0 ps on 404, +0.4 ps (run 15); -72.2 ps, +10.0 ps (run 14, two passes); -75.4 ps, -1.8 ps (run 09); -94.0 ps, -5.1 ps (run 10) | runs 16, 15, 14, 09, 10 |
-| `core_clk` setup and hold, routed, extracted | 0 ps | +0.91 ps, +2.7 ps at FF, every clock met (flow's extraction, run 20: run 19's route after VT swaps that keep every wire); -23.7 ps on 173 endpoints, +2.7 ps (run 19's route before the swaps); -67.7 ps on 184 endpoints, -21.0 ps at FF on 7 (flow's extraction, run 17, routed repair with the slew split by a new stage); -66.8 ps on 482 endpoints, -1.1 ps at FF on one (flow and sign-off's timing reports, run 16, no routed repair); -104.5 ps, -3.0 ps (run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 20, 19, 17, 16, 11, 07 |
+| `core_clk` setup and hold, routed, extracted | 0 ps | +0.9 ps, +2.7 ps at FF, every clock and mode met (sign-off `slack`, run 20); +0.91 ps, +2.7 ps (flow's extraction, run 20: run 19's route after VT swaps that keep every wire); -23.7 ps on 173 endpoints, +2.7 ps (run 19's route before the swaps); -67.7 ps on 184 endpoints, -21.0 ps at FF on 7 (flow's extraction, run 17, routed repair with the slew split by a new stage); -66.8 ps on 482 endpoints, -1.1 ps at FF on one (flow and sign-off's timing reports, run 16, no routed repair); -104.5 ps, -3.0 ps (run 11); -211.3 ps, -29.1 ps (sign-off, run 07) | runs 20, 19, 17, 16, 11, 07 |
 | `core_clk` setup and hold after the routed ECO's second pass, on its new global route | 0 ps | -26.7 ps on 26 endpoints, +5.0 ps on every clock (run 19, figures on its global route's estimate; -53.2 ps without useful skew); routed since: see the row above | run 19 |
 | `core_clk` setup after the routed ECO's repair, resizer's view | 0 ps | +0.004 ps, eight gated branches clocked later and 33 clock nets split (run 17, routed since: see the row above); -10.9 ps on 3 endpoints, not routed, six gated branches clocked later within the latest register arrival (run 16); -17.6 ps, not routed, with later clocks on nine gated branches that the skew target does not allow (run 11) | runs 17, 16, 11 |
 | Hold at FF, after the tree and at global route | 0 ps | +1.6 ps, -17.3 ps | run 07 |

@@ -41,10 +41,21 @@ On the routed wires' extraction, after the swaps (``excerpts/20-vt-swap.txt``):
 
 This is the first database of the project whose ``core_clk`` setup and hold both meet in the flow's own extraction of its routed wires. The margin is 0.9 ps: the sign-off command's extraction and timing decide.
 
+Fill, GDS and sign-off
+----------------------
+
+``make gds FINISH_FROM=eco_vt FLOW_THREADS=8`` filled the database in 449 s (the filled database reads the same +0.91 ps and +2.7 ps in ``final_setup.txt`` and ``final_hold.txt``) and wrote the GDS. ``signoff run signoff/guava_ulc.toml --only`` every check but ``bench``, ``coverage`` and ``mutants``, whose RTL and bench have not changed since run 16's whole run, ``-j 12 --out build/signoff20`` (``excerpts/20-signoff.txt``) then read:
+
+- ``slack`` passes in both modes at every corner: worst setup +0.9 ps (func, SS), +174.8 ps at TT and +237.0 ps at FF, +449.9 ps in shift; worst hold +19.3 ps at SS, +9.5 ps at TT and +2.7 ps at FF, the same in both modes. Its one failing item asked that the pending row for ``slack`` be removed, and it was, with the project's own timing row.
+- ``lock``, ``size``, ``structure``, ``design``, ``equiv``, ``lvs``, ``gatesim``, ``drc`` (122 of 609 windows), ``rtl``, ``crossings``, ``power``, ``placement``, ``grid``, ``ir``, ``macros``, ``parasitics`` and ``corners`` pass, and ``antenna`` is N/A.
+- ``electrical`` stays open as listed: 6 pins over the slew limit at SS, 24 at TT and 26 at FF, in both modes.
+
+The run was not recorded in ``runs/signoff.csv``, which holds whole runs. Its remaining checks are in the excerpt as far as they had reported.
+
 What comes next
 ---------------
 
-- The sign-off command's reading of run 20's GDS: a run of every check but ``bench``, ``coverage`` and ``mutants`` (unchanged RTL and bench) was started on it with its own output folder.
+- A whole sign-off run with ``--record`` on run 20's GDS.
 - The 26 pins over the slew limit sit on nets whose drivers the stage could not make faster; their repair needs buffers and so a new route of those nets, which the machine's memory has so far allowed only as a route of the whole design (``flow/eco_route.tcl``).
 - ``rx_clk0``'s register skew is 0.1 ps over its target (``excerpts/20-own-checks.txt``). The same stage could move its earliest leaf driver to its slower twin, which keeps the wires and delays only the earliest registers; this is not yet tried, and every lane path has more than 899 ps of setup slack and ``rx_clk0`` 7.2 ps of hold at FF.
 - ``core_clk``'s register skew (114.3 ps against 80 ps) needs work on the tree itself, not on the routed database.

@@ -49,13 +49,16 @@ Fill, GDS and sign-off
 - ``slack`` passes in both modes at every corner: worst setup +0.9 ps (func, SS), +174.8 ps at TT and +237.0 ps at FF, +449.9 ps in shift; worst hold +19.3 ps at SS, +9.5 ps at TT and +2.7 ps at FF, the same in both modes. Its one failing item asked that the pending row for ``slack`` be removed, and it was, with the project's own timing row.
 - ``lock``, ``size``, ``structure``, ``design``, ``equiv``, ``lvs``, ``gatesim``, ``drc`` (122 of 609 windows), ``rtl``, ``crossings``, ``power``, ``placement``, ``grid``, ``ir``, ``macros``, ``parasitics`` and ``corners`` pass, and ``antenna`` is N/A.
 - ``electrical`` stays open as listed: 6 pins over the slew limit at SS, 24 at TT and 26 at FF, in both modes.
+- ``clocks`` passes every item: all 20,517 clock pins within the 60 ps slew limit at TT (worst 51.9 ps, at ``u_control.section``), and the port registers within their skew bounds. Its one failing item asked that its pending row be removed, and it was.
+- ``sdc``, ``constrained``, ``exceptions`` and ``routing`` pass; power is 79.4 mW.
+- ``goals`` could not run: its two figures come from the bench, which the run left out.
 
-The run was not recorded in ``runs/signoff.csv``, which holds whole runs. Its remaining checks are in the excerpt as far as they had reported.
+The run took 6,251 s and ended SIGNOFF FAIL on ``slack``, ``clocks`` and ``goals``, for the reasons above. It was not recorded in ``runs/signoff.csv``, which holds whole runs.
 
 What comes next
 ---------------
 
-- A whole sign-off run with ``--record`` on run 20's GDS.
+- A whole sign-off run with ``--record`` on run 20's GDS, with the pending list as it now stands.
 - The 26 pins over the slew limit sit on nets whose drivers the stage could not make faster; their repair needs buffers and so a new route of those nets, which the machine's memory has so far allowed only as a route of the whole design (``flow/eco_route.tcl``).
 - ``rx_clk0``'s register skew is 0.1 ps over its target (``excerpts/20-own-checks.txt``). The same stage could move its earliest leaf driver to its slower twin, which keeps the wires and delays only the earliest registers; this is not yet tried, and every lane path has more than 899 ps of setup slack and ``rx_clk0`` 7.2 ps of hold at FF.
 - ``core_clk``'s register skew (114.3 ps against 80 ps) needs work on the tree itself, not on the routed database.

@@ -205,7 +205,7 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 19,794
      - 133,274
    * - :doc:`20-vt-swap`
-     - VT swaps on run 19's routed database, every wire kept, filled, GDS; flow's extraction
+     - VT swaps on run 19's routed database, every wire kept, filled, GDS; figures in the flow's extraction, and sign-off ``slack`` passes in both modes at every corner (+0.9 ps, +2.7 ps)
      - +0.9
      - 0
      - +2.7

@@ -8,11 +8,12 @@ Routed and filled design of run 20 (`runs/20-vt-swap.rst`), the present RTL, dra
 
 ## Status
 
-The design is not signed off. The newest layout is run 20 (`runs/20-vt-swap.rst`): the present RTL (commit a915528) through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit at SS, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) on run 20's GDS (`runs/excerpts/20-signoff.txt`) passes `slack` in both modes at every corner, for the first time in the project: its worst setup slack is +0.9 ps (func, SS) and its worst hold slack +2.7 ps (FF, both modes), and its one failing item says that the pending row for `slack` must go, which it has. The same run passes `lock`, `size`, `structure`, `design`, `equiv`, `lvs`, `gatesim`, `drc` (122 of 609 windows), `rtl`, `crossings`, `power`, `placement`, `grid`, `ir`, `macros`, `parasitics` and `corners`, finds `antenna` N/A (the kit has no antenna rules), and keeps `electrical` open as listed: 6 pins over the 0.32 ns slew limit at SS, 24 at TT and 26 at FF, on nets for whose drivers the VT-swap stage found no faster twin. When this was written `clocks`, `routing`, `sdc`, `constrained`, `exceptions` and `goals` had not reported. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
+The design is not signed off. The newest layout is run 20 (`runs/20-vt-swap.rst`): the present RTL (commit a915528) through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit at SS, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) on run 20's GDS (`runs/excerpts/20-signoff.txt`) passes every timing item of `slack` in both modes at every corner, for the first time in the project: its worst setup slack is +0.9 ps (func, SS) and its worst hold slack +2.7 ps (FF, both modes), and its one failing item says that the pending row for `slack` must go, which it has. The same run passes `lock`, `size`, `structure`, `design`, `equiv`, `lvs`, `gatesim`, `drc` (122 of 609 windows), `rtl`, `crossings`, `power`, `placement`, `grid`, `ir`, `macros`, `parasitics` and `corners`, finds `antenna` N/A (the kit has no antenna rules), and keeps `electrical` open as listed: 6 pins over the 0.32 ns slew limit at SS, 24 at TT and 26 at FF, on nets for whose drivers the VT-swap stage found no faster twin. `clocks` passes every item too, with every one of the 20,517 clock pins within the 60 ps slew limit at TT (worst 51.9 ps), and its one failing item likewise asked that its pending row go, which it has; `sdc`, `constrained`, `exceptions` and `routing` pass. `goals` could not run, since the figures it reads come from the bench, which this run left out, and the run ended SIGNOFF FAIL on `slack`, `clocks` and `goals` for those reasons. A whole run with the pending list as it now stands has not been made. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
 
 
 Closed:
 - Timing (run 20): the sign-off command's `slack` passes in both modes at every corner on run 20's GDS, worst setup +0.9 ps (func, SS) and worst hold +2.7 ps (FF) (`runs/excerpts/20-signoff.txt`), as the flow's extraction reads (+0.91 ps, +2.7 ps, `runs/excerpts/20-vt-swap.txt`), after VT swaps that keep every wire on run 19's route.
+- Clock-pin slew (run 20): every one of the 20,517 clock pins within the 60 ps limit at TT in the sign-off run, worst 51.9 ps (`runs/excerpts/20-signoff.txt`); run 19's repair had split the slow leaf nets with copies of their drivers; run 16 had 54 pins over, worst 249.0 ps, and run 17 32, worst 80.2 ps.
 - Detailed routing of run 19's two-pass repair: no violation, in 3 h 58 min on 8 threads at a peak of 46.6 GB resident (`runs/excerpts/19-route.txt`).
 - The routed repair's second route (run 17): no router violation, and `drc` and `lvs` pass on its GDS once it is filled from the database written before extraction, as `flow/eco_route.tcl` now writes it (`runs/excerpts/17-signoff-drc-lvs.txt`).
 - RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on. Two changes since, both for timing with their reports in the commit messages: the egress select copies (commit a458c2b) and the combine's registers on the clocks of their stages (commit a915528). All twelve bench runs pass on each, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24, and `make lockstep` runs the new combine beside the frozen one (8 seeds of 1 M cycles, no mismatch; `make lockstep-bad` fails on a planted fault).
@@ -32,7 +33,6 @@ Closed:
 - The Murphi models of the merge ordering (`make model`), the floorplan check, the four-state simulation and the SLVT share (8.1%).
 
 Open, each listed in `signoff/pending`:
-- Clock-pin slew (`clocks`): 54 of 20,517 clock pins over 60 ps at TT on run 16's routed design, worst 249.0 ps at lane 3's receiver, on an `rx_clk3` net whose buffer drives registers about 107 um away; the others are port registers of every lane's receiver and `core_clk` registers of the combine, reader, egress and control. Run 11's routed design had every pin within the limit, and run 07 had 47 over. On run 17, after the repair's split by a new stage and its second route: 32 pins over, worst 80.2 ps, all on the combine's output and the reader's section registers, whose leaves got the new stage. Run 19's repair read 2 register clock pins over 52 ps at SS, worst 60.4 ps, on its global route's estimate; the sign-off command has not yet read run 20's GDS.
 - `electrical`: on run 20's GDS the sign-off run reads 6 pins over the 0.32 ns slew limit at SS (worst 0.322 ns), 24 at TT and 26 at FF (worst 0.353 ns), in both modes, on nets for whose drivers the VT-swap stage found no faster twin, such as an SLVT BUFx24 that drives about 60 pins; a repair needs buffers and a new route. 94 pins over the 0.32 ns slew limit at SS, 43 at TT and 54 at FF on run 16's routed design (worst 0.365 ns), against 2,055 at SS on run 11. Run 17: 77 at SS, 42 at TT and 60 at FF (worst 0.374 ns), on three nets with the same pins as in run 16 whose second route was slower; the repair now works 15% below the limits.
 - The clock trees: on run 20's routed design, with its sign-off run's parasitics, the `core_clk` registers' clock arrivals at SS spread over 114.3 ps (255.0 to 369.3 ps) and `rx_clk0`'s over 80.1 ps, 0.1 ps over the 80 ps target, where run 16's lane trees were within 75.8 ps and run 19's repair split six `rx_clk0` leaf nets (`runs/excerpts/20-own-checks.txt`). The `core_clk` registers' clock arrivals at SS spread over 114.6 ps on run 16's routed design (258.9 to 373.6 ps), against 80 ps, after 91.7 ps on placement parasitics; run 11's routed design read 85.6 ps. Two trials of clocking the earliest registers later after the tree did not narrow it (`runs/16-slvt-clock-tree.rst`). The other lane trees meet both targets.
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
@@ -58,9 +58,9 @@ The figures below name their runs. Run 20's VT swaps ran `flow/eco_vt.tcl` and `
 | `rx_clkN` setup | 0 ps | more than +888 ps, routed (run 16); more than +1,170 ps (run 07) | runs 16, 07 |
 | Global route overflow | 0 | 0 | runs 16, 07, 10 |
 | Detailed route violations | 0 | 0, after 3 h 58 min at 46.6 GB (run 19, the two-pass repair routed again); 0, after 4 h 3 min at 45.4 GB (run 17, the routed repair routed again); 0, after 3 h 45 min at 45.3 GB (run 16); 0, after 2 h 39 min at 41.8 GB (run 11); 0 (run 07) | runs 19, 17, 16, 11, 07 |
-| DRC markers beyond the rules that stock blocks break | 0 | 0 in 122 of 609 windows on run 17's GDS from its database written before extraction, 32,112 and 22 wires missing on the one from its database written after (run 17); 0 in 122 of 609 windows (run 16); 0 in 112 of 560 (run 07) | runs 17, 16, 07, sign-off `drc` |
-| Clock-pin slew | 60 ps at TT | 80.2 ps, 32 pins over (run 17); 249.0 ps, 54 pins over (run 16, sign-off `clocks`); within the limit (run 11); 75.4 ps (run 07) | runs 17, 16, 11, 07 |
-| Power, sustained workload at SS | none set | 78.9 mW (run 16); 73.2 mW (run 07) | runs 16, 07, sign-off `power` |
+| DRC markers beyond the rules that stock blocks break | 0 | 0 in 122 of 609 windows (run 20); 0 in 122 of 609 windows on run 17's GDS from its database written before extraction, 32,112 and 22 wires missing on the one from its database written after (run 17); 0 in 122 of 609 windows (run 16); 0 in 112 of 560 (run 07) | runs 20, 17, 16, 07, sign-off `drc` |
+| Clock-pin slew | 60 ps at TT | 51.9 ps, none over (run 20); 80.2 ps, 32 pins over (run 17); 249.0 ps, 54 pins over (run 16, sign-off `clocks`); within the limit (run 11); 75.4 ps (run 07) | runs 20, 17, 16, 11, 07 |
+| Power, sustained workload at SS | none set | 79.4 mW (run 20); 78.9 mW (run 16); 73.2 mW (run 07) | runs 20, 16, 07, sign-off `power` |
 | Insertion delay and skew, `core_clk` | 350 ps, 80 ps | 316.4 ps, 114.3 ps (run 20); 314.7 ps, 114.6 ps (run 16); 347.6 ps, 85.6 ps (run 11); 359.8 ps, 94.3 ps (run 07) | runs 20, 16, 11, 07, routed, `scripts/clock_tree_report.tcl` |
 | Mean insertion delay of `core_clk` after the tree, placement parasitics | 350 ps | 333.1 ps (run 16, SLVT tree), 388.5 ps (run 15), 373.5 ps (run 12) | tree stage report |
 | Register arrival spread of `core_clk` after the tree, placement parasitics | 80 ps | 91.7 ps (run 16) | `scripts/gate_branch_arrivals.tcl` |

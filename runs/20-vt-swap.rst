@@ -48,7 +48,7 @@ Fill, GDS and sign-off
 
 - ``slack`` passes in both modes at every corner: worst setup +0.9 ps (func, SS), +174.8 ps at TT and +237.0 ps at FF, +449.9 ps in shift; worst hold +19.3 ps at SS, +9.5 ps at TT and +2.7 ps at FF, the same in both modes. Its one failing item asked that the pending row for ``slack`` be removed, and it was, with the project's own timing row.
 - ``lock``, ``size``, ``structure``, ``design``, ``equiv``, ``lvs``, ``gatesim``, ``drc`` (122 of 609 windows), ``rtl``, ``crossings``, ``power``, ``placement``, ``grid``, ``ir``, ``macros``, ``parasitics`` and ``corners`` pass, and ``antenna`` is N/A.
-- ``electrical`` stays open as listed: 6 pins over the slew limit at SS, 24 at TT and 26 at FF, in both modes.
+- ``electrical`` stays open as listed: 6 pins over the slew limit at SS, 24 at TT and 26 at FF, in both modes. The flow's slow-corner report reads the same 26 pins and the same worst 0.352 ns as the sign-off run's FF table, where the sign-off run's SS table reads 6 pins at worst 0.322 ns; the corner setups of the flow and of the sign-off command were not compared here, and this is listed as a question for the next session.
 - ``clocks`` passes every item: all 20,517 clock pins within the 60 ps slew limit at TT (worst 51.9 ps, at ``u_control.section``), and the port registers within their skew bounds. Its one failing item asked that its pending row be removed, and it was.
 - ``sdc``, ``constrained``, ``exceptions`` and ``routing`` pass; power is 79.4 mW.
 - ``goals`` could not run: its two figures come from the bench, which the run left out.

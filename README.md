@@ -8,7 +8,7 @@ Routed and filled design of run 20 (`runs/20-vt-swap.rst`), the present RTL, dra
 
 ## Status
 
-The design is not signed off. The newest layout is run 20 (`runs/20-vt-swap.rst`): the present RTL (commit a915528) through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit at SS, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) on run 20's GDS (`runs/excerpts/20-signoff.txt`) passes every timing item of `slack` in both modes at every corner, for the first time in the project: its worst setup slack is +0.9 ps (func, SS) and its worst hold slack +2.7 ps (FF, both modes), and its one failing item says that the pending row for `slack` must go, which it has. The same run passes `lock`, `size`, `structure`, `design`, `equiv`, `lvs`, `gatesim`, `drc` (122 of 609 windows), `rtl`, `crossings`, `power`, `placement`, `grid`, `ir`, `macros`, `parasitics` and `corners`, finds `antenna` N/A (the kit has no antenna rules), and keeps `electrical` open as listed: 6 pins over the 0.32 ns slew limit at SS, 24 at TT and 26 at FF, on nets for whose drivers the VT-swap stage found no faster twin. `clocks` passes every item too, with every one of the 20,517 clock pins within the 60 ps slew limit at TT (worst 51.9 ps), and its one failing item likewise asked that its pending row go, which it has; `sdc`, `constrained`, `exceptions` and `routing` pass. `goals` could not run, since the figures it reads come from the bench, which this run left out, and the run ended SIGNOFF FAIL on `slack`, `clocks` and `goals` for those reasons. A whole run with the pending list as it now stands has not been made. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
+The design is not signed off. The newest layout is run 20 (`runs/20-vt-swap.rst`): the present RTL (commit a915528) through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit in the flow's slow-corner report, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) on run 20's GDS (`runs/excerpts/20-signoff.txt`) passes every timing item of `slack` in both modes at every corner, for the first time in the project: its worst setup slack is +0.9 ps (func, SS) and its worst hold slack +2.7 ps (FF, both modes), and its one failing item says that the pending row for `slack` must go, which it has. The same run passes `lock`, `size`, `structure`, `design`, `equiv`, `lvs`, `gatesim`, `drc` (122 of 609 windows), `rtl`, `crossings`, `power`, `placement`, `grid`, `ir`, `macros`, `parasitics` and `corners`, finds `antenna` N/A (the kit has no antenna rules), and keeps `electrical` open as listed: 6 pins over the 0.32 ns slew limit at SS, 24 at TT and 26 at FF, on nets for whose drivers the VT-swap stage found no faster twin. `clocks` passes every item too, with every one of the 20,517 clock pins within the 60 ps slew limit at TT (worst 51.9 ps), and its one failing item likewise asked that its pending row go, which it has; `sdc`, `constrained`, `exceptions` and `routing` pass. `goals` could not run, since the figures it reads come from the bench, which this run left out, and the run ended SIGNOFF FAIL on `slack`, `clocks` and `goals` for those reasons. A whole run with the pending list as it now stands has not been made. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
 
 
 Closed:

@@ -93,12 +93,14 @@ foreach lane {0 1 2 3} {
 
 # reset inputs
 set core_sync [get_cells {u_core_rst_sync.* g_lane?*?.u_rx_core_rst_sync.*}]
-# core reset is asserted asynchronously and released through two stages in each domain, so only its delay into the synchronizers is bounded
+# the port is asynchronous, and core_clk is named only so that check_setup finds a clocked arrival at the first stages
+set_input_delay {*}$outside(core_clk) 0 [get_ports core_rst_n]
+# the core reset is a level held far longer than the synchronizers take, and both of its edges pass two stages in each domain, so only its delay into the first stages is bounded
 set_max_delay -ignore_clock_latency 700 -from [get_ports core_rst_n] -to $core_sync
 set_false_path -hold -from [get_ports core_rst_n] -to $core_sync
 foreach lane {0 1 2 3} {
   set lane_sync [get_cells g_lane?$lane?.u_rx_rst_sync.*]
-  # a lane reset is asserted asynchronously and released through two stages, so only its delay into the synchronizer is bounded
+  # both edges of a lane reset pass two stages in its lane clock, so only its delay into the first stage is bounded
   set_max_delay -ignore_clock_latency 700 -from [get_ports rx${lane}_rst_n] -to $lane_sync
   set_false_path -hold -from [get_ports rx${lane}_rst_n] -to $lane_sync
 }

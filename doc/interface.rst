@@ -464,7 +464,7 @@ A gain-table entry that is written while sections of its eAxC are queued or bein
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its own domain. Each reset must be held low for at least 50 ns, with all five clocks running. This covers 16 cycles of the slowest lane clock, the two-stage synchronizers on either side of each elastic buffer, and the flush of the core pipeline.
+Each reset input is asynchronous. It passes two flops in each domain that it resets, so it is asserted and released there on clock edges. Each reset must be held low for at least 50 ns with the clocks of its domains running. This covers 19 cycles of the slowest lane clock, the two-stage synchronizers on either side of each elastic buffer, and the flush of the core pipeline. A lane whose clock stops is still waited for unless its reset is held low, and it must be reset for 50 ns with its clock running before it carries traffic again.
 
 .. list-table::
    :header-rows: 1

@@ -73,7 +73,7 @@ Clocks and resets
 
 The five clocks are mutually asynchronous. In scan shift (``scan_en`` and ``test_mode`` at 1) every root runs at 100 MHz. Chains never mix clock domains.
 
-Every reset synchronizer (``reset_sync``) asserts its output as soon as its input falls and releases it after two clock edges. Its output is used as a synchronous reset in its domain, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` selects the raw reset in place of the synchronizer output. Each domain has these reset sources.
+Every reset synchronizer (``reset_sync``) passes its input through two plain flops, so its output is asserted and released on clock edges, two edges after the input changes. Its output is used as a synchronous reset in its domain, because no ASAP7 scan flop has an asynchronous reset. It also gates logic in front of registers that it does not reset, such as ``word_valid`` in front of the elastic buffer write pointer and the entry clock gates. An output that rose between clock edges would reach those registers at a time unrelated to the clock, so that one edge could load some bits of the write pointer and not others. ``test_mode`` selects the raw reset in place of the synchronizer output. Each domain has these reset sources.
 
 .. list-table::
    :header-rows: 1
@@ -96,14 +96,14 @@ Every reset synchronizer (``reset_sync``) asserts its output as soon as its inpu
 
 A lane reset enters the core domain through two plain flops, so that both of its edges are synchronous there. An asynchronously asserted lane reset would reach the tag queue and the occupancy map in different cycles while the core keeps running, and a section could be committed whose slots were already returned. The elastic buffer write pointer is kept through a lane reset, and the read side flushes by copying the synchronized write pointer while the lane is in reset. A pointer that jumps to zero during a lane reset would be seen by the read side as a Gray code that changes in several bits at once.
 
-The minimum reset length of 50 ns holds 19 cycles of the slowest lane clock. A core reset needs 1 lane cycle for the write pointer to clear, 2 lane cycles of margin for the asynchronous assertion, and 3 core cycles for the cleared pointer to reach the read side, all while the read side is still in reset. A lane reset needs 3 core cycles to reach the parser. 50 ns covers both with a wide margin, and it is also the shortest pulse that the hub's reset logic produces.
+The minimum reset length of 50 ns holds 19 cycles of the slowest lane clock. A core reset needs 2 lane cycles to pass the synchronizer, 1 lane cycle for the write pointer to clear, and 3 core cycles for the cleared pointer to reach the read side, all while the read side is still in reset. A lane reset needs 3 core cycles to reach the parser. 50 ns covers both with a wide margin, and it is also the shortest pulse that the hub's reset logic produces.
 
 Every clock gate (``clock_gate``, an ``ICGx1`` cell) is enabled while its domain is in reset, so that gated registers see the synchronous reset. Its test enable is ``scan_en`` or ``test_mode``.
 
 Clock-domain crossings
 ----------------------
 
-Every signal that passes between clocks, and every asynchronous input, is listed below, for each lane N. Every synchronizer has two stages in no scan chain, plain ``DFFHQNx1`` flops in ``bit_sync`` and ``DFFASRHQNx1`` flops with an asynchronous reset in ``reset_sync``. Every path in the table is bounded to 700 ps with ``set_max_delay -ignore_clock_latency`` and has no hold check. ``st_time``, ``m_axis_tready`` and the lane words are timed against their own clocks, and the configuration registers, counters and section tags are read only in ``core_clk``, so none of them crosses.
+Every signal that passes between clocks, and every asynchronous input, is listed below, for each lane N. Every synchronizer, ``bit_sync`` and ``reset_sync`` alike, has two stages of plain ``DFFHQNx1`` flops in no scan chain. Every path in the table is bounded to 700 ps with ``set_max_delay -ignore_clock_latency`` and has no hold check. ``st_time``, ``m_axis_tready`` and the lane words are timed against their own clocks, and the configuration registers, counters and section tags are read only in ``core_clk``, so none of them crosses.
 
 .. list-table::
    :header-rows: 1
@@ -137,12 +137,12 @@ Every signal that passes between clocks, and every asynchronous input, is listed
      - asynchronous
      - ``core_clk`` and every ``rx_clkN``
      - ``reset_sync`` in each domain
-     - asserted asynchronously, released after two edges of each clock
+     - asserted and released two edges of each clock after the input changes
    * - ``rxN_rst_n``
      - asynchronous
      - ``rx_clkN``
      - ``reset_sync``
-     - asserted asynchronously, released after two lane clock edges
+     - asserted and released two lane clock edges after the input changes
    * - ``rxN_rst_n``
      - asynchronous
      - ``core_clk``

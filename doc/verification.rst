@@ -286,7 +286,7 @@ The twelve runs still miss the last two, for the reasons given.
 Unit tests
 ~~~~~~~~~~
 
-``tests/unit/`` holds a self-checking bench for each of ``reset_sync``, ``elastic_buffer`` and ``counter_bank``, written from the design specification and the interface chapter. ``make unit`` builds each with Icarus and runs it, in about 12 seconds for the three, and ``make test`` and CI run it. A bench that cannot be built, or that ends without its PASS line, fails.
+``tests/unit/`` holds a self-checking bench for each of ``reset_sync``, ``elastic_buffer`` and ``counter_bank``, and one for a lane's write side (``lane_write``), written from the design specification and the interface chapter. ``make unit`` builds each with Icarus and runs it, in about 16 seconds for the four, and ``make test`` and CI run it. A bench that cannot be built, or that ends without its PASS line, fails.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +294,15 @@ Unit tests
    * - Bench
      - Checks
    * - ``reset_sync``
-     - The bench steps a 2.56 ns clock itself. The output must assert as soon as the input falls, with no clock edge, and release on the second rising edge after the input rises, also after a second assertion has cut a release short. With ``test_mode`` high the output must follow the raw reset both ways with the clock stopped, and a change of ``test_mode`` must select the raw reset or the synchronizer output in each state in which the two differ. 4,000 cycles of random input and ``test_mode`` changes follow, checked after every change and every edge.
+     - The bench steps a 2.56 ns clock itself. The output must assert on the second rising edge after the input falls and release on the second rising edge after it rises, also where a pulse or a release is cut short between edges, and it is unknown until two edges have passed. With ``test_mode`` high the output must follow the raw reset both ways with the clock stopped, and a change of ``test_mode`` must select the raw reset or the synchronizer output in each state in which the two differ. 4,000 cycles of random input and ``test_mode`` changes follow, checked after every change and every edge.
    * - ``elastic_buffer``
      - Lanes at 390.625 MHz and at 100 ppm above write against the 1.0625 GHz core clock, and lanes of 2.56 ns and 2.5597 ns against core clocks of 2.50 ns and 2.55 ns. At each of the 16 positions of the read pointer the reader stalls with one word presented and the lane writes 11 words in consecutive cycles. Exactly the first 8 must be kept, with 3 overflow events, ``rd_fill`` at 8 and the presented word held, and all 9 words must then come out once and in order. In streams with the reader stalled in stretches, every word must come out at most once, in order and intact in all 71 bits. A word may be dropped only when 8 accepted words were not yet taken two lane cycles before, at most 9 words may be held, and each drop must give one overflow event. A lane flush and a core reset with words held must discard them, and every word written from the first lane cycle after must come out. ``wr_gray`` and ``rd_gray`` must change in one bit by one step, except at a reset and at a flush of the read side.
+   * - ``lane_write``
+     - One lane as the top level wires it: both reset synchronizers of the lane clock, ``lane_rx`` and the elastic buffer, with the read side's core reset synchronizer and lane reset flops, at 2.56 ns and 0.941 ns. In 400 trials the lane reset falls while a 40-word frame is written, at a random point of the lane cycle (often within 20 ps of an edge, and 10 ps before one in the first two trials), is held 50 to 60 ns, and a 12-word frame follows, its /S/ in the first cycle after the release in half the trials. The lane reset, ``word_valid``, the buffer's write and every entry clock-gate enable may change only within 1 ps after a rising lane clock edge. The read side must then deliver exactly the new frame's words, in order, and ``wr_gray`` at the synchronizer input must move by one step in one bit. Because a zero-delay simulation always shows the clean capture, the bench models a split capture whenever the write changes between edges (the binary pointer takes the increment, the Gray pointer and the entry do not), so that the later checks show its effect. With the reset synchronizer that asserted as soon as its input fell, the first check fails in the first trial, and the split capture gives stale words and a Gray pointer that jumps.
    * - ``counter_bank``
      - 37 counters with 3-bit events, as in ``control``, with at most 4 events a cycle and reads in at most two cycles of three. These limits are stated only in the unit's RTL. The read limit is an average over the 128 cycles in which a low part can wrap, since the carry service needs 37 cycles without a read in that time. From ``control``'s state machine (read, not simulated), a configuration message executes at most four commands in consecutive cycles and the next message's first command comes at least five cycles after the last, so at most 60 of any 128 cycles read a counter. About 18,000 cycles of mixed event rates, clears, reads and resets are checked against a 32-bit count of each counter. A read returns, in the next cycle, the count before the events of its own cycle. A clear takes the events of its cycle, and 80 of the clears fall while a carry of the low part waits. Every counter reads 0 from the first cycle after a reset. Three counters are then taken past 2^32 and must wrap. Their high parts are preset through the hierarchy for this, since counting there takes 2^30 cycles.
 
-The presented word is held in the read side's own register, outside the 8 entries, so a stalled reader holds 9 words in all. The design specification now states this count. The counters of this unit wrap, and the saturating overflow count of ``EB_STATUS`` lies in ``control``, so no unit bench covers saturation. ``test_enable`` is held low, and so is ``test_mode`` outside the ``reset_sync`` bench.
+The presented word is held in the read side's own register, outside the 8 entries, so a stalled reader holds 9 words in all. The design specification now states this count. The counters of this unit wrap, and the saturating overflow count of ``EB_STATUS`` lies in ``control``, so no unit bench covers saturation. ``test_enable`` is held low, and so is ``test_mode`` outside the ``reset_sync`` bench. ``lane_write`` runs lane 0 at one clock ratio with frames of 40 and 12 words, puts no core reset into traffic, and does not watch the overflow toggle's enable or the receiver's frame clock gate.
 
 Coverage
 --------

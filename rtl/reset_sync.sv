@@ -8,14 +8,11 @@ module reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // Both edges of the reset pass two stages, so that the reset reaches the
+  // logic only at edges of clk, like any synchronous signal.
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_n_in;
+    stage2_n <= stage1_n;
   end
 
   // scan controls the reset directly

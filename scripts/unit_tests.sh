@@ -9,7 +9,7 @@ rtl=${UNIT_RTL:-rtl}
 build=${UNIT_BUILD:-build/unit}
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(reset_sync elastic_buffer counter_bank)
+  benches=(reset_sync elastic_buffer counter_bank lane_write)
 fi
 mkdir -p "$build"
 
@@ -19,6 +19,7 @@ sources() {
     reset_sync) echo "$rtl/reset_sync.sv" ;;
     elastic_buffer) echo "$rtl/ulc_pkg.sv $rtl/clock_gate.sv $rtl/bit_sync.sv $rtl/elastic_buffer.sv tb/cells/ICGx1_ASAP7_75t_L.sv" ;;
     counter_bank) echo "$rtl/clock_gate.sv $rtl/counter_bank.sv tb/cells/ICGx1_ASAP7_75t_L.sv" ;;
+    lane_write) echo "$rtl/ulc_pkg.sv $rtl/clock_gate.sv $rtl/bit_sync.sv $rtl/reset_sync.sv $rtl/crc32_update.sv $rtl/lane_rx.sv $rtl/elastic_buffer.sv tb/cells/ICGx1_ASAP7_75t_L.sv" ;;
     *) return 1 ;;
   esac
 }

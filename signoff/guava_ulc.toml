@@ -125,14 +125,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core_rst_sync.*", "g_lane[*].u_rx_core_rst_sync.*"]
-reason = "the core reset is asserted asynchronously and released through a two-stage reset_sync in core_clk and in every rx_clkN (Design specification, Clocks and resets)"
+reason = "both edges of the core reset pass a two-stage reset_sync of plain flops in core_clk and in every rx_clkN (Design specification, Clocks and resets)"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rx*_rst_n"]
 to = ["g_lane[*].u_rx_rst_sync.*"]
-reason = "a lane reset is asserted asynchronously and released through a two-stage reset_sync in its own rx_clkN (Design specification, Clocks and resets)"
+reason = "both edges of a lane reset pass a two-stage reset_sync of plain flops in its own rx_clkN (Design specification, Clocks and resets)"
 
 [[crossing]]
 scheme = "synchroniser"

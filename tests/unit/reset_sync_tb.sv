@@ -19,14 +19,16 @@ module reset_sync_tb;
 
   int errors = 0;
   int checks = 0;
-  int edges_since_release = 0;
 
-  // reference: the synchronizer output is asserted while the input is low
-  // and until the second rising edge after its release
+  // reference: the input level sampled at two rising edges, unknown until the
+  // synchronizer has seen two edges
+  logic sampled_once = 1'bx;
+  logic sampled_twice = 1'bx;
+
   function automatic logic expected_reset();
     if (test_mode)
       return !rst_n_in;
-    return !rst_n_in || edges_since_release < 2;
+    return !sampled_twice;
   endfunction
 
   task automatic check(string step);
@@ -35,15 +37,13 @@ module reset_sync_tb;
     if (rst_out !== expected_reset()) begin
       errors++;
       if (errors <= 20)
-        $display("error at %0.3f ns, %s: rst_out %b, expected %b (rst_n_in %b, test_mode %b, %0d edges since release)",
-                 $realtime, step, rst_out, expected_reset(), rst_n_in, test_mode, edges_since_release);
+        $display("error at %0.3f ns, %s: rst_out %b, expected %b (rst_n_in %b, test_mode %b, input at the last two edges %b %b)",
+                 $realtime, step, rst_out, expected_reset(), rst_n_in, test_mode, sampled_once, sampled_twice);
     end
   endtask
 
   task automatic set_input(logic value, string step);
     rst_n_in = value;
-    if (!value)
-      edges_since_release = 0;
     check(step);
   endtask
 
@@ -55,9 +55,9 @@ module reset_sync_tb;
   // one clock period starting low, checked after the rising edge and again before the next one
   task automatic clock_period(string step);
     #(PERIOD / 2 - SETTLE);
+    sampled_twice = sampled_once;
+    sampled_once = rst_n_in;
     clk = 1'b1;
-    if (rst_n_in && edges_since_release < 1000)
-      edges_since_release++;
     check(step);
     #(PERIOD / 2 - 3 * SETTLE);
     clk = 1'b0;
@@ -70,18 +70,20 @@ module reset_sync_tb;
   endtask
 
   initial begin
-    // assertion with the clock stopped, from an unknown state
+    // a pulse with the clock stopped, from an unknown state, is never seen
     #(0.1);
-    set_input(1'b0, "first assertion, no clock edge");
-    set_input(1'b1, "release, no clock edge yet");
-    clock_period("first edge after release");
-    clock_period("second edge after release");
+    set_input(1'b0, "assertion with the clock stopped");
+    set_input(1'b1, "release with the clock stopped");
+    clock_period("first edge after the pulse");
+    clock_period("second edge after the pulse");
     clock_periods(4, "released");
 
     // assertion between edges, then a release cut short
     #(0.3);
     set_input(1'b0, "assertion between edges");
-    clock_periods(3, "held in reset");
+    clock_period("first edge after assertion");
+    clock_period("second edge after assertion");
+    clock_period("held in reset");
     set_input(1'b1, "release");
     clock_period("one edge after release");
     set_input(1'b0, "assertion before the second edge");
@@ -93,22 +95,31 @@ module reset_sync_tb;
     set_test_mode(1'b1, "test mode on, released");
     set_input(1'b0, "raw assertion in test mode");
     set_input(1'b1, "raw release in test mode");
-    set_test_mode(1'b0, "test mode off, synchronizer not yet released");
+    set_test_mode(1'b0, "test mode off, pulse not seen by the synchronizer");
     set_test_mode(1'b1, "test mode on again");
     set_test_mode(1'b0, "test mode off again");
-    clock_period("one edge, synchronizer still in reset");
-    set_test_mode(1'b1, "test mode on between the two edges");
-    set_test_mode(1'b0, "test mode off between the two edges");
+    clock_period("one edge, synchronizer released");
+    set_test_mode(1'b1, "test mode on between two edges");
+    set_test_mode(1'b0, "test mode off between two edges");
     clock_period("second edge, synchronizer released");
     set_test_mode(1'b1, "test mode on, both released");
     set_input(1'b0, "raw assertion in test mode, synchronizer released");
-    clock_periods(2, "test mode, held in reset");
+    clock_periods(2, "test mode, synchronizer asserting");
     set_test_mode(1'b0, "test mode off in reset");
     set_test_mode(1'b1, "test mode on in reset");
     set_input(1'b1, "raw release in test mode after edges");
     clock_period("test mode, one edge after release");
     set_test_mode(1'b0, "test mode off, one edge after release");
     clock_period("second edge after release");
+
+    // test mode while the synchronizer has not yet passed an assertion
+    set_input(1'b0, "assertion, test mode off");
+    clock_period("one edge after assertion, synchronizer released");
+    set_test_mode(1'b1, "test mode on before the second edge");
+    set_test_mode(1'b0, "test mode off before the second edge");
+    clock_period("second edge after assertion");
+    set_input(1'b1, "release, test mode off");
+    clock_periods(2, "released");
 
     // random stimulus, changed away from the clock edges
     for (int cycle = 0; cycle < 4000; cycle++) begin

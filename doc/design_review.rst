@@ -100,7 +100,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R18
      - The last emitted section has frameId 10, the uplink is idle for 1.5 s and resumes at frameId 160. The signed difference is negative, every new section is dropped as late, and the key never moves. One section with a frameId 100 ahead does the same.
      - high
-     - A section whose frameId is more than 4 behind or 3 ahead of ``st_time`` is dropped before it is tagged. The last emitted key and the lanes' progress keys are forgotten once ``st_time`` is more than 4 frames past them.
+     - A section whose frameId is more than 4 behind or 3 ahead of ``st_time`` is dropped before it is tagged. The last emitted key and the lanes' progress keys are forgotten once ``st_time`` is more than 5 frames past them.
      - bench ``race`` (idle probe: frameId 10, then 160 after ``st_time`` moves 150 frames, and a good section 100 frames ahead), bench ``idle_recovery``, message model
    * - R19
      - One eAxC is served only by lanes 0 and 1 of four enabled lanes. The merge waits for lanes 2 and 3, whose queues stay empty, until the window ends, about 2,100 cycles against 24.

@@ -189,9 +189,9 @@ Each section is a 6-byte header followed by its PRBs.
    * - 6 onwards
      - numPrbu PRBs of 28 bytes
 
-A PRB is one byte of udCompParam, whose bits 3:0 are the exponent, and 27 bytes that hold 24 mantissas of 9 bits, two's complement, most significant bit first, in the order I0, Q0, I1, Q1 up to Q11. The eCPRI payload size must equal 8 plus the sum over the sections of 6 + 28 x numPrbu. Bytes after the payload and before the FCS are padding and are ignored.
+A PRB is one byte of udCompParam, whose bits 3:0 are the exponent and whose bits 7:4 are ignored on input and 0 on output, and 27 bytes that hold 24 mantissas of 9 bits, two's complement, most significant bit first, in the order I0, Q0, I1, Q1 up to Q11. The eCPRI payload size must equal 8 plus the sum over the sections of 6 + 28 x numPrbu. Bytes after the payload and before the FCS are padding and are ignored.
 
-A message may carry up to four sections, and each must have numPrbu from 1 to 255. A section is dropped and counted as a format drop (``FORMAT_DROPS``) when its frameId is out of range, its udCompHdr is not 0x91, numPrbu is 0, it is the fifth or a later section of its message, or dataDirection or payloadVersion is wrong. A message whose payload size disagrees with its sections, or which ends before its payload size, is dropped whole as a format drop. A section whose eAxC matches no valid gain-table entry is dropped and counted in ``EAXC_MISSES``. Frames of another EtherType or another eCPRI message type are dropped and counted in ``OTHER_FRAMES``.
+A message of another eCPRI revision, or with C set, is dropped whole and counted as one format drop. Bits 3:1 of the first eCPRI byte are ignored. A message may carry up to four sections, and each must have numPrbu from 1 to 255. A section is dropped and counted as a format drop (``FORMAT_DROPS``) when its frameId is out of range, its udCompHdr is not 0x91, numPrbu is 0, it is the fifth or a later section of its message, or dataDirection or payloadVersion is wrong. A message whose payload size disagrees with its sections, or which ends before its payload size, is dropped whole as a format drop. A section whose eAxC matches no valid gain-table entry is dropped and counted in ``EAXC_MISSES``. Frames of another EtherType or another eCPRI message type are dropped and counted in ``OTHER_FRAMES``. A U-plane message without sections (payload size 8) is counted in ``FRAMES`` only.
 
 Output stream
 -------------
@@ -265,13 +265,13 @@ Partners must agree on startPrbu, numPrbu, sectionId and filterIndex. The lowest
 Ordering and waiting
 --------------------
 
-A section is emitted when every lane that it must wait for has shown it, or a later key, or when its late window has run. A lane is waited for when it is enabled in ``LANE_ENABLE``, is not in reset, is set in the lane mask of the section's gain-table entry, and has not yet delivered a key at or above the section's key. The late window is ``LATE_WINDOW`` core cycles from the commit of the earliest partner (commit is the insertion of the section after its frame's FCS passed). The window is cut when any enabled lane not in reset has no free section tag, or has fewer free PRB slots than its threshold, which is 8 when the lane holds the section at the head of its queue and 64 otherwise. A section that is emitted while some lane is still waited for counts in ``WINDOW_EXPIRIES`` when a partner's window has run, and otherwise in ``WINDOW_CUTS``. A section emitted with no lane waited for counts in neither.
+A section is emitted when every lane that it must wait for has shown it, or a later key, or when its late window has run. A lane is waited for when it is enabled in ``LANE_ENABLE``, is not in reset, is set in the lane mask of the section's gain-table entry, and has not yet delivered a key at or above the section's key. The late window is ``LATE_WINDOW`` core cycles from the commit of the earliest partner (commit is the insertion of the section after its frame's FCS passed). A section's age stops at the window, so after ``LATE_WINDOW`` is raised a section whose window had run waits until its age reaches the new value. The window is cut when any enabled lane not in reset has no free section tag, or has fewer free PRB slots than its threshold, which is 8 when the lane holds the section at the head of its queue and 64 otherwise. A section that is emitted while some lane is still waited for counts in ``WINDOW_EXPIRIES`` when a partner's window has run, and otherwise in ``WINDOW_CUTS``. A section emitted with no lane waited for counts in neither.
 
-A lane outside the mask of a section is not waited for, so it must keep pace with the lanes in the mask. A lane that lags and then delivers a key below one already emitted, of another eAxC, loses that section as late. Masks therefore suit eAxCs carried by a subset of lanes whose traffic is aligned with the rest, or lane sets that are nested.
+A lane outside the mask of a section is not waited for, so it must keep pace with the lanes in the mask. A lane that lags and then delivers a key below one already emitted, of another eAxC, loses that section as late. Masks therefore suit eAxCs carried by a subset of lanes whose traffic is aligned with the rest. A lane outside a mask sends no sections of that eAxC, so within each symbol it runs ahead of the lanes in the mask by the length of their sections. That lead counts as lane skew under Capacity, so nested lane sets suit only traffic in which the lead stays within the capacity table.
 
 A section whose key is at or below the last emitted key, whether it arrives at commit or is found at the head of its queue, is dropped and counted in ``LATE_DROPS``. The last emitted key, and each lane's record of the highest key delivered, are forgotten as soon as their frameId is more than 5 frames behind or more than 3 frames ahead of the frameId of ``st_time``. The margin of one frame beyond the accepted range covers a tick of ``st_time`` between a section's range check and its commit. This lets the block restart at once after a long idle or a wrong timestamp.
 
-Each lane holds up to 4 committed sections (``SECTION_TAGS``) and 256 PRBs. A section that does not find its PRB slots free, or finds no free section tag at commit, is dropped and counted in ``OVERFLOW_DROPS``.
+Each lane holds up to 4 committed sections (``SECTION_TAGS``) and 256 PRBs. A section that does not find its PRB slots free, or finds no free section tag at commit, is dropped and counted in ``OVERFLOW_DROPS``. A section that found no free slots is counted there even when its frame then fails its FCS and is counted in ``FCS_ERRORS``.
 
 Capacity
 --------
@@ -321,7 +321,7 @@ A configuration message is a lane frame of eCPRI message type 0x20 (from the sta
    * - 4 onwards
      - commands of 8 bytes: operation (0x01 read, 0x02 write), reserved, register address (2 bytes), data (4 bytes)
 
-The payload size must be 4 + 8 x count. Any other size or count, or an unknown operation, drops the message and counts it in ``CONFIG_DROPS`` of its lane. The message takes effect only after its FCS has passed. Commands are carried out in order. A lane holds one message from its arrival until the egress has taken the whole answer into its output stage. A configuration message that arrives on that lane while one is held is dropped whole and counted in ``CONFIG_DROPS``. A manager must therefore wait for each answer before it sends the next message on that lane, and a burst that does not wait loses messages, each of which is counted. Messages held on several lanes are served in turn, starting after the lane served last.
+The payload size must be 4 + 8 x count. Any other size or count, or an unknown operation, drops the message and counts it in ``CONFIG_DROPS`` of its lane. The message takes effect only after its FCS has passed. Commands are carried out in order. Reserved bytes are ignored, and a command's reserved byte is 0 in the answer. A lane holds one message from its arrival until the egress has taken the whole answer into its output stage. A configuration message whose /S/ arrives while its lane holds one is dropped whole and counted in ``CONFIG_DROPS``. Near the release either outcome can occur. A manager must therefore wait for each answer before it sends the next message on that lane, and a burst that does not wait loses messages, each of which is counted. Messages held on several lanes are served in turn, starting after the lane served last.
 
 The answer is sent between data packets and leaves in order behind the beats that the output already holds. Its destination MAC is the request's source MAC, and its source MAC is the request's destination MAC. The eCPRI header is 0x10, 0x20 and the request's payload size. Byte 3 of the payload holds the lane number, and every command is returned with its data field set to the register's value after the command. Reads of an unknown address return 0, and writes to it are ignored.
 
@@ -357,22 +357,22 @@ Registers are 32 bits wide at byte addresses. Bits not listed read as 0 and are 
      - ``OUT_DST_MAC_HI``
      - 15:0
      - 0
-     - bytes 0 and 1 of the output destination MAC
+     - bytes 0 (bits 15:8) and 1 of the output destination MAC
    * - 0x0014
      - ``OUT_DST_MAC_LO``
      - 31:0
      - 0
-     - bytes 2 to 5
+     - bytes 2 (bits 31:24) to 5
    * - 0x0018
      - ``OUT_SRC_MAC_HI``
      - 15:0
      - 0
-     - bytes 0 and 1 of the output source MAC
+     - bytes 0 (bits 15:8) and 1 of the output source MAC
    * - 0x001C
      - ``OUT_SRC_MAC_LO``
      - 31:0
      - 0
-     - bytes 2 to 5
+     - bytes 2 (bits 31:24) to 5
    * - 0x0100 + 16 x i
      - ``GAIN_KEY_i``
      - 31, 19:16, 15:0
@@ -392,7 +392,7 @@ Registers are 32 bits wide at byte addresses. Bits not listed read as 0 and are 
      - ``FRAMES_N``
      - 31:0
      - 0
-     - frames of lane N whose FCS passed
+     - frames of lane N whose FCS passed, a configuration message's frame counted before its commands run
    * - 0x0204 + 32 x N
      - ``FCS_ERRORS_N``
      - 31:0
@@ -474,9 +474,9 @@ Each reset input is asynchronous. It passes two flops in each domain that it res
    * - ``core_rst_n``
      - clears the core domain, the configuration and counters included, flushes every elastic buffer and resets every lane receiver. ``m_axis_tvalid`` is low while the core domain is in reset, and ``m_axis_tready`` is ignored.
    * - ``rxN_rst_n``
-     - lane N drops the frame in flight, and the words of lane N are ignored while it lasts. Sections of lane N that were already committed are kept and still combined. The merge does not wait for lane N while its reset lasts. The counters and configuration are kept.
+     - lane N drops the frame in flight, and the words of lane N are ignored while it lasts. Sections of lane N that were already committed are kept and still combined. The merge does not wait for lane N while its reset lasts. The counters and configuration are kept, and a configuration message that lane N holds when the reset comes is still carried out and answered.
 
-The AXI4-Stream interface is reset as a whole. The MAC's stream input must be reset by ``core_rst_n``, since a packet in progress is cut without ``m_axis_tlast``. A lane frame whose /S/ arrives in the first cycle after its lane reset ends is received normally.
+The AXI4-Stream interface is reset as a whole. The MAC's stream input must be reset by ``core_rst_n``, since a packet in progress is cut without ``m_axis_tlast``. A lane frame whose /S/ arrives in the first cycle after the core reset or its lane reset ends is received normally.
 
 Where requests meet
 -------------------

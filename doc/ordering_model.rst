@@ -38,7 +38,7 @@ with the counter.
      - 4
      - 2
    * - Tags per lane
-     - 8
+     - 4
      - 2
    * - Slots per lane
      - 256

@@ -115,7 +115,7 @@ The cases rely on these readings of the interface chapter.
    * - Subject
      - Reading
    * - Forgetting of keys
-     - a key is forgotten when the signed 8-bit difference of the ``st_time`` frameId and its frameId is above 4 or below -3
+     - a key is forgotten when the signed 8-bit difference of the ``st_time`` frameId and its frameId is above 5 or below -3
    * - Waiting and partners
      - progress keys are sampled in the same cycle as the queue heads, so a section inserted in that cycle is waited for
    * - Mismatch

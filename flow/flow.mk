@@ -26,7 +26,7 @@ FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 FLOW_TIMING = constraints/func.sdc flow/design_setup.tcl
 FLOW_REPORT = flow/timing_report.tcl
 
-.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_grt eco_route eco_vt finish gds floorcheck floorcheck_bad flowcheck_bad eco_vt_bad
+.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_grt eco_route eco_vt finish gds handoff handoff_bad floorcheck floorcheck_bad flowcheck_bad eco_vt_bad
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -45,6 +45,7 @@ eco_route: $(FLOW_DIR)/eco.odb
 eco_vt: $(FLOW_DIR)/eco_vt.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
+handoff: $(FLOW_DIR)/handoff_check.txt
 
 # each stage depends on a digest of its inputs, rewritten only when their content changes,
 # so a fresh checkout with new file dates does not rebuild what is already there
@@ -72,6 +73,12 @@ $(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_grt.odb flow/eco_route.tcl $
 $(eval $(call flow_digest,eco_vt,$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef flow/eco_vt.tcl flow/eco_vt_apply.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,finish,$(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,gds,$(FLOW_DIR)/final.def flow/gds.py))
+
+# HANDOFF_PARASITICS=placement lets the hand-off run on a placed database for a trial, with wires
+# estimated from placement; the views handed off need the extracted final.spef
+HANDOFF_PARASITICS ?= extracted
+HANDOFF_SPEF = $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(FLOW_DIR)/final.spef)
+$(eval $(call flow_digest,handoff,$(FLOW_DIR)/final.odb $(HANDOFF_SPEF) $(FLOW_DIR)/final.gds flow/handoff.tcl flow/handoff_model.tcl scripts/handoff_check.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
 
 $(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt &: $(FLOW_DIR)/synth.md5
 	RTL_FILES="$(FLOW_RTL)" $(FLOW_TIME) -o $(FLOW_DIR)/synth.time \
@@ -110,6 +117,21 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/f
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.md5
 	$(FLOW_TIME) -o $(FLOW_DIR)/gds.time $${PYTHON_EXE:-python3} flow/gds.py > $(FLOW_DIR)/gds.log 2>&1
 
+# the extraction of the final database comes with it
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
+
+# hand-off views for the hub top, each timing model from a session with only its own corner loaded,
+# then the check of every view against the database's ports
+$(FLOW_DIR)/handoff_check.txt: $(FLOW_DIR)/handoff.md5
+	rm -rf $(FLOW_DIR)/handoff $@
+	HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(FLOW_TIME) -o $(FLOW_DIR)/handoff.time \
+	  $(OPENROAD) -log $(FLOW_DIR)/handoff.log flow/handoff.tcl
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner $(FLOW_TIME) -o $(FLOW_DIR)/handoff_$$corner.time \
+	    $(OPENROAD) -log $(FLOW_DIR)/handoff_$$corner.log flow/handoff_model.tcl || exit 1; \
+	done
+	$(FLOW_TIME) -o $(FLOW_DIR)/handoff_check.time $(OPENROAD) -log $(FLOW_DIR)/handoff_check.log scripts/handoff_check.tcl
+
 # floorplan and scan targets held on the placed design
 floorcheck: $(FLOW_DIR)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -130,6 +152,35 @@ eco_vt_bad: $(FLOW_DIR)/eco.odb
 	    echo "eco_vt passed a planted $$fault fault"; exit 1; fi; \
 	  grep -q "changes are not VT swaps of one footprint" $(FLOW_DIR)/vt_bad/$$fault.log || exit 1; \
 	  echo "eco_vt stopped on the planted $$fault fault"; \
+	done
+
+# the hand-off check must stop on a copy of the views with one planted fault each: the abstract
+# without the core_clk pin, the abstract with an obstruction over the keep-out, the SS model given
+# as the FF one, a port listed twice in the pin order and empty constraints
+handoff_bad: $(FLOW_DIR)/handoff_check.txt
+	for fault in lef_pin lef_keepout ff_view pin_twice empty_sdc; do \
+	  bad=$(FLOW_DIR)/handoff_bad/$$fault; \
+	  rm -rf $$bad && mkdir -p $$bad && ln -s $(abspath $(FLOW_DIR))/handoff/* $$bad/ || exit 1; \
+	  case $$fault in \
+	    lef_pin) rm $$bad/guava_ulc.lef; \
+	      sed '/^  PIN core_clk$$/,/^  END core_clk$$/d' $(FLOW_DIR)/handoff/guava_ulc.lef > $$bad/guava_ulc.lef; \
+	      message="guava_ulc.lef lacks 1 port pins";; \
+	    lef_keepout) rm $$bad/guava_ulc.lef; \
+	      sed 's/^  OBS$$/  OBS\n    LAYER M4 ;\n      RECT  0 0 1000 1000 ;/' $(FLOW_DIR)/handoff/guava_ulc.lef > $$bad/guava_ulc.lef; \
+	      message="obstruction over the keep-out";; \
+	    ff_view) rm $$bad/guava_ulc_FF.lib; \
+	      sed 's/^library (guava_ulc_SS)/library (guava_ulc_FF)/' $(FLOW_DIR)/handoff/guava_ulc_SS.lib > $$bad/guava_ulc_FF.lib; \
+	      message="not faster at FF";; \
+	    pin_twice) rm $$bad/guava_ulc.pins; \
+	      { cat $(FLOW_DIR)/handoff/guava_ulc.pins; tail -1 $(FLOW_DIR)/handoff/guava_ulc.pins; } > $$bad/guava_ulc.pins; \
+	      message="listed more than once";; \
+	    empty_sdc) rm $$bad/guava_ulc.sdc; touch $$bad/guava_ulc.sdc; \
+	      message="guava_ulc.sdc is missing or empty";; \
+	  esac; \
+	  if HANDOFF_DIR=$$bad $(OPENROAD) scripts/handoff_check.tcl > $$bad.log 2>&1; then \
+	    echo "handoff check passed a planted $$fault fault"; exit 1; fi; \
+	  grep -q "$$message" $$bad.log || { echo "handoff check stopped on $$fault without: $$message"; exit 1; }; \
+	  echo "handoff check stopped on the planted $$fault fault"; \
 	done
 
 flowcheck_bad: $(FLOW_DIR)/pdn.odb

@@ -347,7 +347,7 @@ Registers are 32 bits wide at byte addresses. Bits not listed read as 0 and are 
      - ``LANE_ENABLE``
      - 3:0
      - 0xF
-     - lanes that take part in combining
+     - lanes that take part in combining. A disabled lane's frames and sections are received, checked and counted as on any lane, and each section that reaches the head of its queue is dropped without a count.
    * - 0x0008
      - ``LATE_WINDOW``
      - 11:0

@@ -193,11 +193,11 @@ Merge
 
 The merge decides in a loop of three core cycles.
 
-1. Compare. The four registered heads, and with them the four progress keys of the same cycle, are sampled and compared pairwise. The smallest valid head is the candidate, and every head is also compared with the last emitted key.
-2. Decide. If any head is at or below the last emitted key, every such head is removed as dropped and counted as late, and nothing is emitted. Otherwise the partners are the lanes whose head equals the candidate, the lowest-numbered partner is the reference, and a partner whose PRB count, sectionId or filterIndex differs from the reference is removed as dropped and counted as a mismatch. The candidate is emitted when no lane is waited for, when the window of any partner has expired, or when the window is cut. Emission needs the reader's descriptor buffer to be free.
+1. Compare. The four registered heads, and with them the four progress keys of the same cycle, are sampled and compared pairwise. Only the heads of lanes enabled in ``LANE_ENABLE`` take part. The smallest of them is the candidate, and each of them is also compared with the last emitted key.
+2. Decide. If any head is at or below the last emitted key, every such head is removed as dropped and counted as late, and nothing is emitted. Otherwise the partners are the enabled lanes whose head equals the candidate, the lowest-numbered partner is the reference, and a partner whose PRB count, sectionId or filterIndex differs from the reference is removed as dropped and counted as a mismatch. The candidate is emitted when no lane is waited for, when the window of any partner has expired, or when the window is cut. Emission needs the reader's descriptor buffer to be free.
 3. Pop. The reorder buffers remove the decided entries. The next compare sees the new heads.
 
-On emission the last emitted key moves to the candidate at the end of the decide cycle. A section that commits during the loop is checked against the last emitted key at its insertion, and again when it reaches the head, so a partner that commits while a decision is in flight is dropped as late and not emitted a second time.
+The head of a disabled lane is removed as dropped, without a count, in the first cycle whose samples are fresh, whether or not a decision is made in it. On emission the last emitted key moves to the candidate at the end of the decide cycle. A section that commits during the loop is checked against the last emitted key at its insertion, and again when it reaches the head, so a partner that commits while a decision is in flight is dropped as late and not emitted a second time.
 
 A lane is waited for when it is enabled, not in reset, set in the lane mask of the candidate's gain-table entry, not a partner, and its progress key is absent or below the candidate. The window is cut when any enabled lane not in reset has no free tag, or fewer free slots than its threshold, which is ``CUT_SLOTS_HEAD`` (8) when the lane is a partner and ``CUT_SLOTS`` (64) otherwise. A partner lane's slots start to free as soon as the section is emitted, and at one read in 8 cycles against at most one write in 9.4 cycles at the full lane rate, 8 free slots suffice. The 64-slot threshold covers one 53-PRB section being written into a lane that must wait for the emission of another lane's section.
 

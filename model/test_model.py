@@ -375,6 +375,31 @@ def test_disabled_lane_not_waited():
     assert model.emissions[0]["reason"] == "complete"
 
 
+@pytest.mark.parametrize("disabled", range(4))
+@pytest.mark.parametrize("lead_ns", [0, 941])
+def test_disabled_lane_never_combined(disabled, lead_ns):
+    # the disabled lane sends alone first when lead_ns is set, about 1,000 core cycles before the others
+    rng = random.Random(20 + disabled)
+    access = (disabled + 1) % 4
+    scenario = Scenario(st_time_value(0x40), (200, 213, 229, 241), (100, -100, 37, -61))
+    scenario.config(access, gain_commands(0, 0x3900, unity(4)), at_ns=100)
+    scenario.config(access, [Command(WRITE, ADDRESS["LANE_ENABLE"], 0xF & ~(1 << disabled)),
+                             Command(WRITE, ADDRESS["LATE_WINDOW"], 400)], at_ns=500)
+    send_all(scenario, rng, 1500, 0x3900, 0x40, 0, count=4, lanes=[disabled])
+    send_all(scenario, rng, 1500 + lead_ns, 0x3900, 0x40, 0, count=4,
+             lanes=[lane for lane in range(4) if lane != disabled])
+    model = scenario.model()
+    enabled = tuple(lane for lane in range(4) if lane != disabled)
+    assert emitted(model) == [(0x40, 0, 0x3900, 0, enabled)]
+    assert model.emissions[0]["reason"] == "complete"
+    counters = model.counters()
+    assert counters["WINDOW_EXPIRIES"] == 0 and counters["WINDOW_CUTS"] == 0
+    for name in ("LATE_DROPS", "OVERFLOW_DROPS", "MISMATCH_DROPS"):
+        assert [counters[f"{name}_{lane}"] for lane in range(4)] == [0, 0, 0, 0]
+    assert counters[f"FRAMES_{disabled}"] == 1
+    assert model.queues[disabled] == [] and not model.occupied[disabled]
+
+
 def test_mismatch_against_lowest_partner():
     rng = random.Random(16)
     scenario = four_lane_scenario()

@@ -903,7 +903,15 @@ class BlockModel:
     def merge_decide(self, cycle):
         heads = self.snapshot
         self.snapshot = None
-        if heads is None or not any(heads):
+        if heads is None:
+            return
+
+        # a disabled lane's head is dropped uncounted and takes no part in the decision
+        for lane, head in enumerate(heads):
+            if head is not None and not self.lane_active(lane):
+                self.pops.append((lane, head, True))
+        heads = [head if self.lane_active(lane) else None for lane, head in enumerate(heads)]
+        if not any(heads):
             return
         registers = self.registers
         late = [head is not None and self.last_emitted is not None and key_at_or_below(head.key, self.last_emitted)

@@ -58,6 +58,8 @@ module merge
   logic [PAIRS-1:0] high_smaller;
   logic [PAIRS-1:0] same_key;
   logic [PAIRS-1:0] same_fields;
+  logic [LANES-1:0] live;
+  logic [LANES-1:0] head_off;
   logic [LANES-1:0] candidate;
   logic [LANES-1:0] partner;
   logic [LANES-1:0] head_late;
@@ -77,14 +79,18 @@ module merge
       end
     end
 
+    // only the heads of enabled lanes take part; a disabled lane's head is dropped
+    live = head_valid & lane_enable;
+    head_off = head_valid & ~lane_enable;
+
     // smallest head, the lowest lane among equal keys
     for (int i = 0; i < LANES; i++) begin
-      candidate[i] = head_valid[i];
+      candidate[i] = live[i];
       for (int j = 0; j < LANES; j++) begin
         if (j < i)
-          candidate[i] = candidate[i] & (!head_valid[j] | high_smaller[pair_index(j, i)]);
+          candidate[i] = candidate[i] & (!live[j] | high_smaller[pair_index(j, i)]);
         else if (j > i)
-          candidate[i] = candidate[i] & (!head_valid[j] | !high_smaller[pair_index(i, j)]);
+          candidate[i] = candidate[i] & (!live[j] | !high_smaller[pair_index(i, j)]);
       end
     end
 
@@ -96,8 +102,8 @@ module merge
         else if (j > i)
           partner[i] = partner[i] | (candidate[j] & same_key[pair_index(i, j)]);
       end
-      partner[i] = partner[i] & head_valid[i];
-      head_late[i] = head_valid[i] & last_key_valid & !key_less(last_key, head_tag[i].key);
+      partner[i] = partner[i] & live[i];
+      head_late[i] = live[i] & last_key_valid & !key_less(last_key, head_tag[i].key);
     end
 
     // progress of each lane against every other head, so that the decide cone needs no key compare
@@ -119,6 +125,7 @@ module merge
   tag_t sample_tag;
   logic [LANES-1:0] sample_partner;
   logic [LANES-1:0] sample_late;
+  logic [LANES-1:0] sample_off;
   logic [PAIRS-1:0] sample_same_fields;
   logic [LANES-1:0][7:0] sample_first_slot;
   logic [LANES-1:0] sample_expired;
@@ -134,6 +141,7 @@ module merge
       sample_candidate <= '0;
       sample_partner <= '0;
       sample_late <= '0;
+      sample_off <= '0;
       sample_expired <= '0;
       sample_active <= '0;
       sample_no_tags <= '0;
@@ -145,6 +153,7 @@ module merge
       sample_candidate <= candidate;
       sample_partner <= partner;
       sample_late <= head_late;
+      sample_off <= head_off;
       sample_expired <= head_expired;
       sample_active <= lane_enable & ~lane_reset;
       for (int i = 0; i < LANES; i++) begin
@@ -172,6 +181,7 @@ module merge
   logic [LANES-1:0] cut_lane;
   logic decide;
   logic drop_late;
+  logic drop_off;
   logic expired;
   logic cut;
   logic descriptor_free;
@@ -180,6 +190,8 @@ module merge
   // a decision that popped leaves stale samples for the next two cycles
   assign decide = sample_valid & (settle == '0);
   assign drop_late = decide & (|sample_late);
+  // disabled lanes' heads are dropped uncounted in any cycle whose samples are fresh
+  assign drop_off = (settle == '0) & (|sample_off);
   assign lane_mask = gain_mask[sample_tag.entry];
   assign descriptor_free = !desc_valid | desc_ready;
 
@@ -217,9 +229,9 @@ module merge
       expiry_event <= 1'b0;
       cut_event <= 1'b0;
     end else begin
-      settle <= {settle[0], drop_late | emit};
-      pop_valid <= drop_late ? sample_late : (emit ? sample_partner : '0);
-      pop_drop <= drop_late ? sample_late : mismatch;
+      settle <= {settle[0], drop_late | emit | drop_off};
+      pop_valid <= (drop_late ? sample_late : (emit ? sample_partner : '0)) | (drop_off ? sample_off : '0);
+      pop_drop <= (drop_late ? sample_late : mismatch) | sample_off;
       late_event <= drop_late ? sample_late : '0;
       mismatch_event <= emit ? mismatch : '0;
       expiry_event <= emit & (|waiting) & expired;
@@ -231,7 +243,7 @@ module merge
     pop_slot <= sample_first_slot;
   end
 
-  // last emitted key, forgotten once st_time has moved more than four frames past it
+  // last emitted key, forgotten once st_time has moved more than five frames past it
   logic emit_clk;
 
   clock_gate u_emit_gate (

@@ -213,3 +213,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 0 (router, run 19)
      - 19,794
      - 133,274
+   * - :doc:`21-lane-enable-and-reset-sync`
+     - the present RTL (reset synchronizers on clock edges, disabled lanes kept out of combining) from synthesis to global route with two repair passes
+     - -72.8 (-95.0 before repair, -43.3 after the tree)
+     - -21,684
+     - +8.2
+     - 0
+     - not run
+     - 19,571
+     - 132,074

@@ -184,6 +184,11 @@ The probe follows the hold as the design specification gives it. With the taps, 
 
 At ``SECTION_TAGS`` = 4 a leading lane's fourth section commits three intervals (1.45 us) after its first and fills its tags, so a skew of 1.6 us is cut, as the capacity section of the interface chapter says. The reference model gave 1.31 us for 52-PRB sections, because it applied the 64-slot cut to lanes that hold the candidate at their heads, while the RTL applies 8 there. With the model corrected, the capacity table gives 1.45 us, and the bench carries 1.38 us whole (design review, R29).
 
+Disabled lanes
+~~~~~~~~~~~~~~
+
+The disable probe in ``race`` clears one lane at a time in ``LANE_ENABLE`` (lanes 0, 2, 1 and 3) with a window of 400 core cycles, and sends a 4-PRB section of an eAxC of all four lanes on every lane at once, then another with the disabled lane about 1,000 core cycles ahead of the others. Both must leave combined from the three enabled lanes, with no change in ``LATE_DROPS``, ``WINDOW_EXPIRIES``, ``WINDOW_CUTS`` and the disabled lane's ``OVERFLOW_DROPS`` and ``MISMATCH_DROPS``, and its ``FRAMES`` must count both frames. In every run the scoreboard fails a packet that combines a lane that was disabled from before its section's /T/ until the packet. With the merge that formed its partners from every valid head, the run failed with "packet (1.6.9.30 eaxc 53cf prb 963) combined lane 0, which was disabled from before its section arrived until now".
+
 Mutants
 -------
 

@@ -272,6 +272,10 @@ module guava_ulc_tb;
   // set while a test sends messages that the block may drop, which then update the image themselves
   bit image_hold = 0;
 
+  // time from which each lane is known to be disabled, taken from the answer to the write, or -1. an enabling
+  // write clears it as soon as it is seen on the lane, before the block applies it.
+  realtime lane_off_since [4] = '{default: -1.0};
+
   function automatic void image_reset();
     for (int entry = 0; entry < 16; entry++) begin
       image_gain_key[entry] = register_reset_value(gain_key_address(entry));
@@ -279,6 +283,8 @@ module guava_ulc_tb;
       image_gain23[entry] = 32'h0800_0800;
     end
     image_lane_enable = 4'hF;
+    for (int lane = 0; lane < 4; lane++)
+      lane_off_since[lane] = -1.0;
     image_window = LATE_WINDOW_RESET;
     image_dst_mac = '0;
     image_src_mac = '0;
@@ -289,8 +295,12 @@ module guava_ulc_tb;
     masked = value & register_mask(address);
     if (is_counter(address))
       counter_written = 1;
-    if (address == REG_LANE_ENABLE)
+    if (address == REG_LANE_ENABLE) begin
       image_lane_enable = masked;
+      for (int lane = 0; lane < 4; lane++)
+        if (masked[lane])
+          lane_off_since[lane] = -1.0;
+    end
     else if (address == REG_LATE_WINDOW)
       image_window = masked;
     else if (address == REG_OUT_DST_MAC_HI)
@@ -542,6 +552,7 @@ module guava_ulc_tb;
       section.term_time = $realtime;
       section.term_cycle = next_core_edge();
       section.uncertain = record.uncertain;
+      section.disabled = lane_off_since[record.lane] >= 0.0;
       for (int prb = 0; prb < num_prb; prb++)
         section.prbs.push_back(get_prb(frame, starts[index] + 6 + 28 * prb));
       record.sections.push_back(section);
@@ -932,6 +943,9 @@ module guava_ulc_tb;
     last_lane = 0;
     for (int lane = 0; lane < 4; lane++) begin
       if (partners[lane]) begin
+        if (lane_off_since[lane] >= 0.0 && lane_off_since[lane] <= candidate[lane].term_time)
+          fail($sformatf("packet %s combined lane %0d, which was disabled from before its section arrived until now",
+                         key_text(key), lane));
         candidate[lane].consumed = 1;
         if (candidate[lane].term_cycle > last_term) begin
           last_term = candidate[lane].term_cycle;
@@ -1045,6 +1059,10 @@ module guava_ulc_tb;
         fail($sformatf("write of %08h to %04h answered %08h", data[index], addresses[index], value));
       if (addresses[index] == REG_ID && value != ID_VALUE)
         fail($sformatf("ID answered %08h", value));
+      if (operations[index] == OP_WRITE && addresses[index] == REG_LANE_ENABLE)
+        for (int other = 0; other < 4; other++)
+          if (!value[other] && lane_off_since[other] < 0.0)
+            lane_off_since[other] = $realtime;
     end
   endtask
 
@@ -1252,13 +1270,14 @@ module guava_ulc_tb;
             end
             else
               eaxc_misses_uncertain += record.eaxc_misses;
+            // a disabled lane's section is dropped uncounted, so it may be missing from the drop counters
             foreach (record.sections[section]) begin
-              if (record.uncertain)
+              if (record.uncertain || record.sections[section].disabled)
                 lane_tagged_uncertain[lane]++;
               else
                 lane_tagged[lane]++;
               if (record.sections[section].consumed) begin
-                if (record.uncertain)
+                if (record.uncertain || record.sections[section].disabled)
                   lane_consumed_uncertain[lane]++;
                 else
                   lane_consumed[lane]++;
@@ -1987,6 +2006,7 @@ module guava_ulc_tb;
                        left_out[lane]));
     if (int'(read_expiries) < alone || int'(read_expiries) > alone + combined)
       fail($sformatf("WINDOW_EXPIRIES reads %0d, %0d sections left alone after their window", read_expiries, alone));
+    disable_probe(1, trial + 2, 4'hF);
     slot_probe(1, trial + 10);
     pop_probe(1, trial + 20);
     idle_probe(0);
@@ -2066,6 +2086,72 @@ module guava_ulc_tb;
       else if (position >= 0)
         $display("mask probe: %s left %0d core cycles after its last partner", key_text(key), emitted_delays[position]);
     end
+  endtask
+
+  // with one lane cleared in LANE_ENABLE, a section of eaxc_all goes on every lane at once, then on the disabled lane
+  // about 1,000 core cycles ahead of the others under a window of 400. the disabled lane's copies are dropped
+  // uncounted, so both leave combined from the enabled lanes alone, with no expiry and no late drop.
+  task automatic disable_probe(int frame, int first_index, logic [3:0] lanes);
+    section_key_t together;
+    section_key_t ahead;
+    logic [3:0] enabled;
+    int access;
+    int position;
+    int later;
+    int unsigned addresses[$];
+    int unsigned counts_before[$];
+    int unsigned counts_after[$];
+    string names[$];
+    int disabled;
+    // lane 2 goes second, so that a fault on a lane other than 0 shows before the bench stops at 12 errors
+    int order [4] = '{0, 2, 1, 3};
+
+    write_register(0, REG_LATE_WINDOW, 400);
+    foreach (order[step]) begin
+      disabled = order[step];
+      if (!lanes[disabled])
+        continue;
+      access = (disabled + 1) % 4;
+      enabled = 4'hF & ~(4'h1 << disabled);
+      together = make_key(frame, first_index + 2 * step, eaxc_all, stream_prb);
+      ahead = make_key(frame, first_index + 2 * step + 1, eaxc_all, stream_prb);
+      addresses = '{lane_register(0, LANE_LATE_DROPS), lane_register(1, LANE_LATE_DROPS),
+                    lane_register(2, LANE_LATE_DROPS), lane_register(3, LANE_LATE_DROPS),
+                    lane_register(disabled, LANE_OVERFLOW_DROPS), lane_register(disabled, LANE_MISMATCH_DROPS),
+                    REG_WINDOW_EXPIRIES, REG_WINDOW_CUTS, lane_register(disabled, LANE_FRAMES), REG_SECTIONS_OUT};
+      names = '{"LATE_DROPS_0", "LATE_DROPS_1", "LATE_DROPS_2", "LATE_DROPS_3",
+                $sformatf("OVERFLOW_DROPS_%0d", disabled), $sformatf("MISMATCH_DROPS_%0d", disabled),
+                "WINDOW_EXPIRIES", "WINDOW_CUTS", $sformatf("FRAMES_%0d", disabled), "SECTIONS_OUT"};
+      write_register(access, REG_LANE_ENABLE, enabled);
+      read_registers(access, addresses, counts_before);
+
+      for (int lane = 0; lane < 4; lane++)
+        send_section(lane, together, 4, $realtime);
+      wait_emitted(together, 20000);
+      wait_quiet(60, 20000);
+      expect_partners(together, enabled);
+
+      send_section(disabled, ahead, 4, $realtime);
+      for (int lane = 0; lane < 4; lane++)
+        if (lane != disabled)
+          send_section(lane, ahead, 4, $realtime + 1000 * period_ns);
+      wait_emitted(ahead, 20000);
+      wait_quiet(60, 20000);
+      expect_partners(ahead, enabled);
+
+      read_registers(access, addresses, counts_after);
+      foreach (names[index])
+        if (counts_after[index] - counts_before[index] != (index >= 8 ? 2 : 0))
+          fail($sformatf("%s rose by %0d over two sections with lane %0d disabled, expected %0d", names[index],
+                         counts_after[index] - counts_before[index], disabled, index >= 8 ? 2 : 0));
+      position = emitted_index(together);
+      later = emitted_index(ahead);
+      if (position >= 0 && later >= 0)
+        $display("disable probe: lane %0d disabled, %s combined lanes %04b and %s lanes %04b", disabled,
+                 key_text(together), emitted_partners[position], key_text(ahead), emitted_partners[later]);
+    end
+    write_register(0, REG_LANE_ENABLE, 4'hF);
+    write_register(0, REG_LATE_WINDOW, LATE_WINDOW_RESET);
   endtask
 
   // a lane's next section commits close to the cycle in which its head is popped, swept one core cycle at a time

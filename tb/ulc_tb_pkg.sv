@@ -321,6 +321,7 @@ package ulc_tb_pkg;
     realtime term_time;
     bit uncertain;
     bit consumed;
+    bit disabled;
 
     function new();
       key = '0;
@@ -337,6 +338,7 @@ package ulc_tb_pkg;
       term_time = 0;
       uncertain = 0;
       consumed = 0;
+      disabled = 0;
     endfunction
   endclass
 

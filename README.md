@@ -18,7 +18,7 @@ Closed (runs 16 to 20 on the RTL of commit a915528, unless a line says otherwise
 - Clock-pin slew (run 20): every one of the 20,517 clock pins within the 60 ps limit at TT in the sign-off run, worst 51.9 ps (`runs/excerpts/20-signoff.txt`); run 19's repair had split the slow leaf nets with copies of their drivers; run 16 had 54 pins over, worst 249.0 ps, and run 17 32, worst 80.2 ps.
 - Detailed routing of run 19's two-pass repair: no violation, in 3 h 58 min on 8 threads at a peak of 46.6 GB resident (`runs/excerpts/19-route.txt`).
 - The routed repair's second route (run 17): no router violation, and `drc` and `lvs` pass on its GDS once it is filled from the database written before extraction, as `flow/eco_route.tcl` now writes it (`runs/excerpts/17-signoff-drc-lvs.txt`).
-- RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on. Four changes since: two for timing with their reports in the commit messages, the egress select copies (commit a458c2b) and the combine's registers on the clocks of their stages (commit a915528), and two fixes with a failing test each, the reset synchronizers (commit d58b852, `lane_write` and `reset_sync` unit benches) and the disabled lanes (commit 193bdf1, the model's tests). All twelve bench runs pass on each, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24, and `make lockstep` runs the new combine beside the frozen one (8 seeds of 1 M cycles, no mismatch; `make lockstep-bad` fails on a planted fault).
+- RTL freeze at commit 6290438. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on. Four changes since: two for timing with their reports in the commit messages, the egress select copies (commit a458c2b) and the combine's registers on the clocks of their stages (commit a915528), and two fixes with a failing test each, the reset synchronizers (commit d58b852, `lane_write` and `reset_sync` unit benches) and the disabled lanes (commit 193bdf1, the disable probe of bench `race` and the model's tests). All twelve bench runs pass on each, with `bench_prb_cycles` 7.99 and `bench_latency_cycles` 24, and `make lockstep` runs the new combine beside the frozen one (8 seeds of 1 M cycles, no mismatch; `make lockstep-bad` fails on a planted fault).
 - Detailed routing of the RTL of commit a915528 (run 16): no violation, in 3 h 45 min on 8 threads at a peak of 45.3 GB resident, with jemalloc as the allocator; run 11 routed the frozen RTL in 2 h 39 min at 41.8 GB, and with the C library's allocator the router was on course to exceed the machine's memory.
 - On run 20's routed design, with the SS and FF parasitics of its sign-off run (`runs/excerpts/20-own-checks.txt`): every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 35.7 ps and 156.4 ps), the `core_clk` mean insertion delay 316.4 ps against 350 ps, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (12.22%).
 - On run 16's routed design, with the SS and FF parasitics of its sign-off run (`runs/excerpts/16-own-checks.txt`): every Gray pointer bus within 100 ps of spread and 700 ps of delay (worst 33.6 ps and 154.3 ps), the `core_clk` mean insertion delay 314.7 ps against 350 ps, the lane trees within both targets, the shift simulation through all 12 chains of the routed netlist, the four-state simulation and the SLVT share (11.64%). Run 11's routed design passed the same, but for its 85.6 ps of register skew.
@@ -41,7 +41,7 @@ Open, each listed in `signoff/pending`:
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 21 ran the present RTL (commits d58b852 and 193bdf1) with the flow scripts of commit bbf2380 and the constraints of commit d58b852 from synthesis to global route, and its hand-off trial the scripts of commit 23232b5. Run 20's VT swaps ran `flow/eco_vt.tcl` and `flow/eco_vt_apply.tcl` of commit e173da3 on run 19's routed database, and its fill and GDS the scripts of that commit (`make gds FINISH_FROM=eco_vt`); its repair session is a trial whose script differs in its last part only, and the committed script chose the same 176 swaps on the same database (`runs/excerpts/20-vt-swap.txt`). Its sign-off run read the design, constraint and sign-off files of commit 8a40d71, the pending list included, which commit e173da3 left unchanged. Run 19's detailed route ran `flow/eco_route.tcl` of commit 478c4a6 on the database that its final repair wrote. Run 19's final repair ran the stage scripts of commit 478c4a6 on run 16's routed database, with the second repair round of commit 3ab5334 in its second pass, and its earlier versions those that `runs/19-second-pass.rst` names. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9, and its `drc` and `lvs` again, on a GDS that the fill and GDS scripts of commit 13c7865 wrote by hand from its database written before extraction (`build/flowG`), the checkout of commit 38dcc8c. The repair of `runs/excerpts/18-eco.txt` ran the stage scripts of commit 38dcc8c. Run 16 ran the RTL of commit a915528 with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 to 20 that of commit a915528. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the RTL of commit a915528 on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered. On the present RTL, with the bench of commit 193bdf1, `tb/run_bench.sh` reads 7.99 and 24 in its twelve runs; `signoff run --only bench,coverage,mutants` has not been run on it.
+The figures below name their runs. Run 21 ran the present RTL (commits d58b852 and 193bdf1) with the flow scripts of commit bbf2380 and the constraints of commit d58b852 from synthesis to global route, and its hand-off trial the scripts of commit 23232b5. Run 20's VT swaps ran `flow/eco_vt.tcl` and `flow/eco_vt_apply.tcl` of commit e173da3 on run 19's routed database, and its fill and GDS the scripts of that commit (`make gds FINISH_FROM=eco_vt`); its repair session is a trial whose script differs in its last part only, and the committed script chose the same 176 swaps on the same database (`runs/excerpts/20-vt-swap.txt`). Its sign-off run read the design, constraint and sign-off files of commit 8a40d71, the pending list included, which commit e173da3 left unchanged. Run 19's detailed route ran `flow/eco_route.tcl` of commit 478c4a6 on the database that its final repair wrote. Run 19's final repair ran the stage scripts of commit 478c4a6 on run 16's routed database, with the second repair round of commit 3ab5334 in its second pass, and its earlier versions those that `runs/19-second-pass.rst` names. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9, and its `drc` and `lvs` again, on a GDS that the fill and GDS scripts of commit 13c7865 wrote by hand from its database written before extraction (`build/flowG`), the checkout of commit 38dcc8c. The repair of `runs/excerpts/18-eco.txt` ran the stage scripts of commit 38dcc8c. Run 16 ran the RTL of commit a915528 with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 to 20 that of commit a915528. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the RTL of commit a915528 on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered. On the present RTL the present bench (`tb/run_bench.sh`, twelve runs) passes and reads 7.99 and 24; `signoff run --only bench,coverage,mutants` has not been run on it.
 
 ## Targets
 

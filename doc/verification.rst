@@ -187,7 +187,7 @@ At ``SECTION_TAGS`` = 4 a leading lane's fourth section commits three intervals 
 Disabled lanes
 ~~~~~~~~~~~~~~
 
-The disable probe in ``race`` clears one lane at a time in ``LANE_ENABLE`` (lanes 0, 2, 1 and 3) with a window of 400 core cycles, and sends a 4-PRB section of an eAxC of all four lanes on every lane at once, then another with the disabled lane about 1,000 core cycles ahead of the others. Both must leave combined from the three enabled lanes, with no change in ``LATE_DROPS``, ``WINDOW_EXPIRIES``, ``WINDOW_CUTS`` and the disabled lane's ``OVERFLOW_DROPS`` and ``MISMATCH_DROPS``, and its ``FRAMES`` must count both frames. In every run the scoreboard fails a packet that combines a lane that was disabled from before its section's /T/ until the packet. With the merge that formed its partners from every valid head, the run failed with "packet (1.6.9.30 eaxc 53cf prb 963) combined lane 0, which was disabled from before its section arrived until now".
+The disable probe in ``race`` clears one lane at a time in ``LANE_ENABLE`` (lanes 0, 2, 1 and 3) with a window of 400 core cycles, and sends a 4-PRB section of an eAxC of all four lanes on every lane at once, then another with the disabled lane about 1,000 core cycles ahead of the others. Both must leave combined from the three enabled lanes, with no change in ``LATE_DROPS``, ``WINDOW_EXPIRIES``, ``WINDOW_CUTS`` and the disabled lane's ``OVERFLOW_DROPS`` and ``MISMATCH_DROPS``, and its ``FRAMES`` must count both frames. In every run the scoreboard fails a packet that combines a lane that was disabled from before its section's /T/ until the packet, for writes of ``LANE_ENABLE`` that the bench makes itself, not for those in a case file. The probe checks the outcome, not the cycle in which the disabled head is dropped. With the merge that formed its partners from every valid head, the run failed with "packet (1.6.9.30 eaxc 53cf prb 963) combined lane 0, which was disabled from before its section arrived until now".
 
 Mutants
 -------

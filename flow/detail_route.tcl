@@ -1,7 +1,8 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $out/global_route.odb
+# the global route after the clock-leaf split and its repair (the stage grt_repair)
+read_db $out/grt_repair.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl

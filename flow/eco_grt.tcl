@@ -18,7 +18,20 @@ source flow/timing_report.tcl
 # written here. Run 19's first version split after the repair, which left the split's hold misses
 # unrepaired (-24.1 ps on rx_clk0).
 
-read_db $out/eco_placed.odb
+# The same script is the stage grt_repair (GRT_STAGE=grt_repair), which starts from the global
+# route stage's database, before any detailed route. Run 21's global route read leaf nets of the
+# clock tree up to 608 ps of slew at SS: the global router keeps a clock net on the clock layers
+# (set_routing_layers -clock) only where it drives no register clock pin, so the leaf nets are routed
+# on the signal layers like any other net, and the tree was built on placement estimates that put
+# the same pins at 128 ps. The split and the repairs that follow it are the ones that this stage
+# makes after the routed repair.
+set stage [expr {[info exists ::env(GRT_STAGE)] ? $::env(GRT_STAGE) : "eco_grt"}]
+switch -- $stage {
+  eco_grt { set source eco_placed.odb; set split_prefix clock_slew_grt }
+  grt_repair { set source global_route.odb; set split_prefix clock_slew_gr }
+  default { error "eco_grt: unknown stage $stage" }
+}
+read_db $out/$source
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source flow/design_setup.tcl
@@ -37,21 +50,21 @@ foreach net [$block getNets] {
     incr stripped
   }
 }
-puts "eco_grt: wires taken off $stripped nets"
+puts "$stage: wires taken off $stripped nets"
 
 # the layer adjustment of the global route stage
 set_global_routing_layer_adjustment M2-M7 0.25
 utl::teeStringBegin
-global_route -congestion_report_file $out/congestion_eco_grt.rpt -allow_congestion -verbose
+global_route -congestion_report_file $out/congestion_$stage.rpt -allow_congestion -verbose
 set messages [utl::teeStringEnd]
 set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $messages]
 if {![llength $totals]} {
   error "eco_grt: no overflow total in the global route's report"
 }
 set overflow [lindex $totals end]
-puts "eco_grt: global route overflow $overflow"
+puts "$stage: global route overflow $overflow"
 if {$overflow > 0} {
-  error "eco_grt: $overflow overflow, see $out/congestion_eco_grt.rpt"
+  error "eco_grt: $overflow overflow, see $out/congestion_$stage.rpt"
 }
 
 proc grt_view {title} {
@@ -75,8 +88,8 @@ proc grt_view {title} {
     }
     set worst [expr {max($worst, $slew)}]
   }
-  puts [format "eco_grt, %s: core_clk setup %s ps on %d endpoints (TNS %.1f ps), hold %s ps on %d endpoints at FF\
-    (every clock), %d register clock pins over 52 ps at SS (worst %.1f ps), %d pins over their slew limit" $title \
+  puts [format "%s, %s: core_clk setup %s ps on %d endpoints (TNS %.1f ps), hold %s ps on %d endpoints at FF\
+    (every clock), %d register clock pins over 52 ps at SS (worst %.1f ps), %d pins over their slew limit" $::stage $title \
     [lindex $setup 0] [lindex $setup 2] [lindex $setup 1] $hold_slack $hold_failing $over $worst \
     [sta::max_slew_violation_count]]
 }
@@ -86,18 +99,49 @@ proc grt_view {title} {
 detailed_placement
 
 grt_view "before repair"
-report_setup $out/eco_grt_setup_before.txt slow
-report_hold $out/eco_grt_hold_before.txt fast
+report_setup $out/${stage}_setup_before.txt slow
+report_hold $out/${stage}_hold_before.txt fast
 
-# clock leaf nets with a register clock pin over 52 ps at SS are split, one cut each
-snapshot
-global_route -start_incremental
-set slew_lines [repair_clock_slew 52.0 clock_slew_grt]
-write_text $out/eco_grt_clock_slew.txt "net                                                          loads slow groups worst  dist  driver\n[join $slew_lines \n]\n"
-puts "eco_grt: [llength $slew_lines] clock nets split for slew"
-legalize_changed
-global_route -end_incremental
-grt_view "after the clock slew split"
+# clock leaf nets with a register clock pin over 52 ps at SS are split, one cut each a round, in
+# up to two rounds, since a net still slow after one cut is cut again on its new route
+set slew_lines {}
+foreach round {1 2} {
+  snapshot
+  global_route -start_incremental
+  set lines [repair_clock_slew 52.0 ${split_prefix}_r${round}]
+  lappend slew_lines {*}$lines
+  puts "$stage: [llength $lines] clock nets split for slew in round $round"
+  legalize_changed
+  global_route -end_incremental
+  grt_view "after the clock slew split, round $round"
+  if {![llength $lines] || $stage eq "eco_grt"} {
+    break
+  }
+}
+write_text $out/${stage}_clock_slew.txt "net                                                          loads slow groups worst  dist  driver\n[join $slew_lines \n]\n"
+
+# Before the detailed route (GRT_STAGE=grt_repair, with ECO_USEFUL_SKEW=1), gated branches whose
+# registers miss setup, and launch with slack to spare, are clocked later by flow/useful_skew.tcl,
+# with the latest core_clk register arrival as the ceiling, as the routed repair (flow/eco.tcl) does.
+# On run 21's global route the worst paths ran into the combine's bank registers, clocked at about
+# 351 ps, from registers clocked at 434.5 ps; the routed repair of runs 17 and 19 clocked the four
+# bank gates later by 30 to 41 ps for the same cause.
+set skewed {}
+if {$stage eq "grt_repair" && $::env(ECO_USEFUL_SKEW)} {
+  source flow/useful_skew.tcl
+  # insert_buffer stops with EST-0104 after the split's edits until an estimate on placement comes
+  # between, as the resizer does below
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  snapshot
+  global_route -start_incremental
+  set skewed [delay_gated_branches 20.0 [latest_register_arrival core_clk] skew_gr]
+  legalize_changed
+  global_route -end_incremental
+  write_text $out/${stage}_skew.txt "clock gate                                              registers  setup  launch   hold  chain\n[join $skewed \n]\n"
+  puts "$stage: [llength $skewed] gated branches delayed"
+  grt_view "after the later clocks of gated branches"
+}
 
 # Slew and capacitance with scan_en and test_mode released, since the resizer skips nets held by
 # case analysis; then setup, and hold in both values of scan_en, as in the first pass. The resizer
@@ -137,13 +181,13 @@ global_connect
 check_supplies
 
 grt_view "after repair"
-report_setup $out/eco_grt_setup.txt slow
-report_hold $out/eco_grt_hold.txt fast
+report_setup $out/${stage}_setup.txt slow
+report_hold $out/${stage}_hold.txt fast
 set size [report_size]
-set file [open $out/eco_grt_setup.txt a]
+set file [open $out/${stage}_setup.txt a]
 puts $file "\n$size"
 close $file
-puts "$size\n[exec head -9 $out/eco_grt_setup.txt]"
-puts [exec head -9 $out/eco_grt_hold.txt]
+puts "$size\n[exec head -9 $out/${stage}_setup.txt]"
+puts [exec head -9 $out/${stage}_hold.txt]
 
-write_db $out/eco_grt.odb
+write_db $out/$stage.odb

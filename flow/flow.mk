@@ -26,7 +26,7 @@ FLOW_COMMON = flow/setup.tcl flow/checks.tcl
 FLOW_TIMING = constraints/func.sdc flow/design_setup.tcl
 FLOW_REPORT = flow/timing_report.tcl
 
-.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route detail_route route eco eco_grt eco_route eco_vt finish gds handoff handoff_bad floorcheck floorcheck_bad flowcheck_bad eco_vt_bad
+.PHONY: synth scan floorplan pdn global_place resize detail_place place stitch cts global_route grt_repair detail_route route eco eco_grt eco_route eco_vt finish gds handoff handoff_bad floorcheck floorcheck_bad flowcheck_bad eco_vt_bad
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -38,6 +38,7 @@ detail_place place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
+grt_repair: $(FLOW_DIR)/grt_repair.odb
 detail_route route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco_placed.odb
 eco_grt: $(FLOW_DIR)/eco_grt.odb
@@ -66,7 +67,8 @@ $(eval $(call flow_digest,detail_place,$(FLOW_DIR)/resize.odb flow/detail_place.
 $(eval $(call flow_digest,stitch,$(FLOW_DIR)/place.odb flow/stitch.tcl $(FLOW_COMMON)))
 $(eval $(call flow_digest,cts,$(FLOW_DIR)/stitch.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,global_route,$(FLOW_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
-$(eval $(call flow_digest,detail_route,$(FLOW_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
+$(eval $(call flow_digest,grt_repair,$(FLOW_DIR)/global_route.odb flow/eco_grt.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/useful_skew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
+$(eval $(call flow_digest,detail_route,$(FLOW_DIR)/grt_repair.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_TIMING)))
 $(eval $(call flow_digest,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/useful_skew.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,eco_grt,$(FLOW_DIR)/eco_placed.odb flow/eco_grt.tcl flow/eco_procs.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
 $(eval $(call flow_digest,eco_route,$(FLOW_DIR)/eco_grt.odb flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_REPORT)))
@@ -89,6 +91,11 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.md5
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/detail_place.md5
 	$(FLOW_TIME) -o $(FLOW_DIR)/detail_place.time $(OPENROAD) -log $(FLOW_DIR)/detail_place.log flow/detail_place.tcl
+
+# the clock-leaf split and repair on a new global route of every net, before the detailed route, by
+# the script of the routed repair's second pass
+$(FLOW_DIR)/grt_repair.odb: $(FLOW_DIR)/grt_repair.md5
+	GRT_STAGE=grt_repair $(FLOW_TIME) -o $(FLOW_DIR)/grt_repair.time $(OPENROAD) -log $(FLOW_DIR)/grt_repair.log flow/eco_grt.tcl
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/detail_route.md5
 	test -f $(JEMALLOC)

@@ -69,7 +69,8 @@ proc latest_register_arrival {clock} {
 # is clocked later than it, and a branch whose allowance is under the smallest step (a BUFx12 and
 # a BUFx2, taken as 30 ps) is left alone; a ceiling at the latest register arrival of the clock
 # keeps the clock's register spread as it was.
-proc delay_gated_branches {margin {ceiling ""}} {
+# The new cells are named PREFIX_N_drive and PREFIX_N_delay.
+proc delay_gated_branches {margin {ceiling ""} {prefix skew}} {
   set block [ord::get_db_block]
   set steps {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set lines {}
@@ -135,8 +136,8 @@ proc delay_gated_branches {margin {ceiling ""}} {
     }
     set first [lindex $registers 0]
     set before [get_property [get_pins $first/CLK] arrival_max_rise]
-    set driver_name skew_${index}_drive
-    set delay_name skew_${index}_delay
+    set driver_name ${prefix}_${index}_drive
+    set delay_name ${prefix}_${index}_delay
     insert_buffer -buffer_cell [lindex [get_lib_cells BUFx12_ASAP7_75t_L] 0] -net [get_nets [$net getName]] \
       -load_pins $loads -buffer_name $driver_name -net_name ${driver_name}_net
     set driver [driver_of [lindex $loads 0]]

@@ -112,7 +112,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make model` | the Murphi models of the merge ordering (outside CI) |
 | `make place` | synthesis, scan flop swap, floorplan, power grid, global and detailed placement into `build/flow/` |
 | `make floorcheck` | the floorplan and scan check on the placed database |
-| `make stitch`, `make cts`, `make global_route`, `make route`, `make eco`, `make eco_grt`, `make eco_route`, `make finish`, `make gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing with repair, detailed routing, repair on the routed database (later clocks for gated branches that launch with slack to spare, then slew, setup and hold repair) with new guides for the touched nets, a second repair on a new global route of every net (clock leaf split, slew, setup and hold), the whole design's detailed route again from its guides, filler and final database, GDS. `make finish FINISH_FROM=route` fills the detailed route as it came out, with no repair on routed parasitics |
+| `make stitch`, `make cts`, `make global_route`, `make grt_repair`, `make route`, `make eco`, `make eco_grt`, `make eco_route`, `make finish`, `make gds` | the stages after placement, each from the one before: scan stitching, clock tree, global routing with repair, a new global route of every net with the clock leaf split (two rounds), later clocks for gated branches and a second repair (`flow/eco_grt.tcl` with `GRT_STAGE=grt_repair`), detailed routing, repair on the routed database (later clocks for gated branches that launch with slack to spare, then slew, setup and hold repair) with new guides for the touched nets, a second repair on a new global route of every net (clock leaf split, slew, setup and hold), the whole design's detailed route again from its guides, filler and final database, GDS. `make finish FINISH_FROM=route` fills the detailed route as it came out, with no repair on routed parasitics |
 | `make eco_vt` | setup repair on the routed database by threshold-voltage swaps alone, which keep every wire: chosen in one session, applied to a fresh copy of `eco.odb` in another, checked for footprint, nets, wires, hold and setup; `make finish` and `make gds` start from its `eco_vt.odb` by default |
 | `make handoff` | the hand-off views from `final.odb`, `final.spef` and `final.gds` into `build/flow/handoff/`: GDS, abstract LEF with the PLL keep-out open, Liberty at SS and at FF (each from a session with only its corner loaded), netlist, SPEF, SDC and pin order, then a check of every view against the database's ports |
 | `make handoff_bad` | the hand-off check on five planted faults, each of which it must stop on |

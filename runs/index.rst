@@ -222,3 +222,12 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - not run
      - 19,571
      - 132,074
+   * - :doc:`22-grt-repair`
+     - run 21's global route routed globally again, clock leaf split in two rounds, nine gated branches clocked later, two repair rounds (stage ``grt_repair``); detailed route started
+     - -28.6 (-69.7 before)
+     - -312
+     - +5.0
+     - 0
+     - not run
+     - 19,657
+     - 132,663

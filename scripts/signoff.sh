@@ -14,7 +14,7 @@ make --no-print-directory own-checks scan-sim || own=1
 
 # stage times of the flow that built the database
 echo "stage times"
-for stage in synth scan floorplan pdn global_place resize detail_place stitch cts global_route detail_route eco eco_grt eco_route eco_vt eco_vt_apply finish gds; do
+for stage in synth scan floorplan pdn global_place resize detail_place stitch cts global_route grt_repair detail_route eco eco_grt eco_route eco_vt eco_vt_apply finish gds; do
   if [ -f "$flow/$stage.time" ]; then
     printf '  %-13s %s\n' "$stage" "$(tail -n 1 "$flow/$stage.time")"
   else

@@ -1,0 +1,60 @@
+Run 22: the clock leaf split and the later gated-branch clocks before the detailed route
+==========================================================================================
+
+Run 22 continues run 21 (the present RTL, commits d58b852 and 193bdf1) from its ``global_route.odb``. Run 21 had stopped there with ``core_clk`` setup at -72.8 ps on 1,163 endpoints at SS on the global route's estimate, with clock leaf nets that the global route made much slower than the tree had seen them.
+
+The cause of the slow leaves
+----------------------------
+
+``flow/design_setup.tcl`` asks for clock nets on M5 to M7 (``set_routing_layers -clock M5-M7``) and estimates them with M5's resistance (``set_wire_rc -clock -layer M5``). The global router, as installed, takes the clock layer range only for a clock net that drives no register clock pin (its ``isNonLeafClock``, read in the OpenROAD sources), and the parasitic estimate takes the clock wire values under the same rule. Every leaf net of the tree is therefore routed on the signal layers, M2 to M7, and estimated as a signal net, as the guides of run 21's slowest leaf (111 guide boxes on M2 and 59 on M3) showed. The tree builder's sink clusters left some leaves with registers 40 um and more from their driver, lane 0's port registers among them, and on M2 and M3 those leaves are slow. No setting of the router moves leaf nets to the clock layers; the leaves are cut instead.
+
+The stage
+---------
+
+``flow/eco_grt.tcl``, the second pass of the routed repair since run 19, now runs as a flow stage of its own before the detailed route, ``make grt_repair`` (``GRT_STAGE=grt_repair``), on the global route stage's database. It routes every net globally again, splits each clock leaf net with a register clock pin over 52 ps at SS into two groups, each driven by the leaf driver or by a copy of it at the group's centre (``flow/clock_slew.tcl``), in up to two rounds; then, with ``ECO_USEFUL_SKEW=1`` (the default), clocks later those gated branches whose registers miss setup and whose launched paths have slack, no later than the latest ``core_clk`` register was clocked (``flow/useful_skew.tcl``, as the routed repair of runs 17 and 19 did); then repairs slew and capacitance, setup and hold on the new route's estimate in two rounds, each followed by legalization of the changed cells alone and an incremental global route. ``flow/detail_route.tcl`` reads its ``grt_repair.odb``.
+
+The stage ran on 8 threads alone on the machine but for the sign-off command's function checks (6 cores), in 2,551 s at 6.7 GB (``excerpts/22-grt-repair.txt``). Two earlier starts were stopped or failed: the first, without the later branch clocks, was stopped in its setup repair once its report showed that the worst paths launched from registers clocked 83 ps after the registers that captured them, which no repair of the data path mends; the second stopped with EST-0104 (inconsistent parasitics state) at its first ``insert_buffer`` after the split, which an estimate on placement ahead of the global route's estimate cured, as in the repair that follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (global route's estimate)
+     - Setup at SS (ps), failing endpoints, TNS
+     - Hold at FF (ps), failing endpoints
+     - Register clock pins over 52 ps at SS (worst)
+   * - new global route of run 21's database, no overflow
+     - -69.7, 1,366, -22.6 ns
+     - -50.5, 33
+     - 140 (131.6 ps)
+   * - after the first split (24 nets)
+     - -69.7, 1,361, -22.7 ns
+     - -55.9, 49
+     - 4 (62.6 ps)
+   * - after the second split (3 nets)
+     - -69.7, 1,361, -22.7 ns
+     - -55.9, 53
+     - 1 (54.4 ps)
+   * - after the later clocks of 9 gated branches
+     - -66.6, 1,259, -20.6 ns
+     - -55.9, 122
+     - 1
+   * - after the first repair
+     - -37.7, 206, -1.6 ns
+     - +5.0, 0
+     - 1
+   * - after the second repair
+     - -28.6, 49, -0.31 ns
+     - +5.0, 0 (every clock)
+     - 1
+
+The nine branches are the four bank gates of the combine (46 to 57 ps later), its output gate, lane 0's reorder-buffer entry 0 gate and three counter gates of ``u_control``. The worst remaining paths end in the combine's ``latest_differences`` and bank registers. The stage ends with 132,663 cells and 9,477 taps, 19,656.7 um2 of standard cells and 13.4% SLVT, and one pin over its slew limit on this estimate.
+
+The sign-off command's function checks on the present RTL
+---------------------------------------------------------
+
+Beside the stage, ``signoff run signoff/guava_ulc.toml --only lock,design,bench,coverage,mutants -j 6`` ran on the checkout of commit 2d03059 (``excerpts/22-function.txt``): all five pass, with ``bench_prb_cycles`` 7.99, ``bench_latency_cycles`` 24, 99.17% of lines and 97.99% of branches covered, 27 of 30 mutants caught (90%) and 20 of 20 in control logic. The three survivors are the three of the RTL of commit a915528, which ``make unit-mutants`` shows caught by a unit bench or proved equivalent (``doc/verification.rst``, Mutants).
+
+The detailed route
+------------------
+
+``make route FLOW_THREADS=12`` (``flow/detail_route.tcl``, jemalloc) started on ``grt_repair.odb``, alone on the machine. Its first pass ended with 56,963 violations after 34 minutes, against 43 minutes on 8 threads in run 16, and peaked near 44 GB resident within it; its second pass took about as long as run 16's (66 minutes, 10,576 violations), so the twelve threads gain little over eight. It had not ended when this record was written.

@@ -57,4 +57,21 @@ Beside the stage, ``signoff run signoff/guava_ulc.toml --only lock,design,bench,
 The detailed route
 ------------------
 
-``make route FLOW_THREADS=12`` (``flow/detail_route.tcl``, jemalloc) started on ``grt_repair.odb``, alone on the machine. Its first pass ended with 56,963 violations after 34 minutes, against 43 minutes on 8 threads in run 16, and peaked near 44 GB resident within it; its second pass took about as long as run 16's (66 minutes, 10,576 violations), so the twelve threads gain little over eight. It had not ended when this record was written.
+``make route FLOW_THREADS=12`` (``flow/detail_route.tcl``, jemalloc) routed ``grt_repair.odb`` alone on the machine and ended with no violation after five iterations and three further passes (56,963 violations after the first iteration, then 10,576, 8,691, 350, 20, 5, 5 and 0), in 2 h 39 min of routing and 9,802 s for the stage, at a peak of 46.3 GB resident by ``/usr/bin/time`` (45.2 GB in the router's own count) (``excerpts/22-route.txt``). On 8 threads run 16's route had taken 3 h 40 min at 45.3 GB: the four longest iterations took 34.6, 47.6, 38.4 and 29.7 minutes here against 43.1, 66.7, 58.5 and 35.3 there, so twelve threads cut the time by a quarter at the same memory, which the router spends in batches whatever the thread count.
+
+The fill and the GDS
+--------------------
+
+``make gds FINISH_FROM=route`` filled the route as it came out, with no repair on routed parasitics, in 652 s, and wrote the GDS in 15 s (``excerpts/22-final.txt``). On the flow's extraction with the platform's rules, ``core_clk`` misses setup at SS by 38.95 ps on 493 endpoints (TNS -5.4 ns), against -28.6 ps on 49 on the global route's estimate, and hold at FF is met on every clock (+1.4 ps on ``core_clk``). The worst endpoints are the tag entries of lane 2's reorder buffer (entry 2) and one answer register of ``u_control``, no longer the combine's banks. Run 16's route of the RTL of commit a915528 had read -66.8 ps on 482 endpoints and -1.1 ps of hold at the same point. The mean ``core_clk`` arrival at the registers at SS is 344.1 ps, within the 350 ps target.
+
+The hand-off views
+------------------
+
+``make handoff FINISH_FROM=route`` wrote the GDS, the abstract LEF, Liberty models at SS and at FF (each from a session with its own corner alone, from constraints without ``set_driving_cell``), the netlist, the SPEF, the SDC and the pin order from this run's final database, and its check passed: 495 signal ports in the abstract, both models and the pin order, and 328 delays compared, FF at most 0.83 of SS; ``make handoff_bad`` stopped on each of its five planted faults (``excerpts/22-handoff.txt``). The database misses setup and has not been through the sign-off command, so these views are not handed off.
+
+The README's layout picture (``doc/figures/route.png``) is drawn from this run's ``final.odb`` by ``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``.
+
+What was not done
+-----------------
+
+The routed repairs (``make eco``, ``make eco_grt``, ``make eco_route``, ``make eco_vt``) have not run on this route, and the sign-off command has not run on its GDS (its function checks above aside), for want of time in the session: the repairs with their second detailed route, and a whole sign-off run, take about five hours together at the pace of runs 19 and 20. The setup misses are the next work; the routed repair of run 19 took run 16's route from -66.8 ps to -23.7 ps, and run 20's VT swaps to +0.9 ps.

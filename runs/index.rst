@@ -223,11 +223,11 @@ Each run takes the full design through the flow in ``flow/``. Setup slack is for
      - 19,571
      - 132,074
    * - :doc:`22-grt-repair`
-     - run 21's global route routed globally again, clock leaf split in two rounds, nine gated branches clocked later, two repair rounds (stage ``grt_repair``); detailed route started
-     - -28.6 (-69.7 before)
-     - -312
-     - +5.0
+     - run 21's global route routed globally again, clock leaf split in two rounds, nine gated branches clocked later, two repair rounds (stage ``grt_repair``: -28.6 ps on 49 endpoints, TNS -312 ps, hold +5.0 ps on its estimate), routed, filled as routed, GDS; figures in the flow's extraction
+     - -38.95
+     - -5,397
+     - +1.4
      - 0
-     - not run
+     - 0 (router)
      - 19,657
      - 132,663

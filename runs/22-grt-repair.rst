@@ -71,7 +71,12 @@ The hand-off views
 
 The README's layout picture (``doc/figures/route.png``) is drawn from this run's ``final.odb`` by ``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``.
 
+The routed repair, first and second pass
+----------------------------------------
+
+``make eco_grt FLOW_THREADS=4`` ran both passes of the routed repair on this route, beside the sign-off run below (``excerpts/22-eco.txt``). The first pass (``flow/eco.tcl``, 814 s, 7.5 GB) started from the same -38.95 ps on 493 endpoints in the flow's extraction, clocked no gated branch later (the branches that the stage before the route had delayed left no allowance), split one clock leaf net, repaired 88 slew misses and 485 setup endpoints, and left 800 nets to route again. The second pass (``flow/eco_grt.tcl``, 2,168 s, 6.9 GB) took every wire off, routed every net globally with no overflow, split nine clock leaf nets and repaired in two rounds: on the new global route's estimate it reads setup -40.7 ps on 34 endpoints at SS (TNS -0.58 ns, from -321.6 ps on 625 before its repair, where a fresh route had made one net of lane 0's parser 740 ps slow), hold +5.05 ps at FF on every clock, no register clock pin over 52 ps and no pin over its slew limit. The worst paths again run from the combine's ``coarse_keep`` registers, clocked at 422 ps, into its bank registers. Its ``eco_grt.odb`` is the input of ``make eco_route``, the detailed route of every net from these guides, which has not run.
+
 What was not done
 -----------------
 
-The routed repairs (``make eco``, ``make eco_grt``, ``make eco_route``, ``make eco_vt``) have not run on this route, and the sign-off command has not run on its GDS (its function checks above aside), for want of time in the session: the repairs with their second detailed route, and a whole sign-off run, take about five hours together at the pace of runs 19 and 20. The setup misses are the next work; the routed repair of run 19 took run 16's route from -66.8 ps to -23.7 ps, and run 20's VT swaps to +0.9 ps.
+The routed repair's detailed route (``make eco_route``, about 2 h 40 min on 12 threads), its VT swaps (``make eco_vt``), their fill and GDS, and a whole sign-off run on that GDS have not run, for want of time in the session. The setup misses are the next work; on run 16's route the routed repair and its second route took -66.8 ps to -23.7 ps, and run 20's VT swaps to +0.9 ps.

@@ -8,7 +8,7 @@ Routed and filled design of run 22 (`runs/22-grt-repair.rst`), the present RTL, 
 
 ## Status
 
-The design is not signed off. The present RTL is routed with no router violation, and misses setup by 38.95 ps as routed. The present RTL differs from the RTL of commit a915528 by two fixes: every reset synchronizer now asserts its output on clock edges, so that a lane reset no longer reaches the elastic buffer's write pointer between edges (commit d58b852), and the merge keeps the sections of lanes disabled in `LANE_ENABLE` out of combining (commit 193bdf1). Each fix has a test that fails on the RTL before it. On the present RTL the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` pass (`signoff run --only`, run 22, `runs/excerpts/22-function.txt`): `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 99.17% of lines and 97.99% of branches covered, 27 of 30 mutants caught and 20 of 20 in control logic. Run 21 (`runs/21-lane-enable-and-reset-sync.rst`) took the present RTL from synthesis to global route: no overflow, and `core_clk` setup at SS -72.8 ps on 1,163 endpoints on the global route's estimate, caused by clock leaf nets that the global route made much slower than the tree saw them. The global router keeps only clock nets that drive no register on the clock layers, so every leaf net is routed on the signal layers. Run 22 (`runs/22-grt-repair.rst`) adds the flow stage `make grt_repair` between the global and the detailed route: a new global route of every net, two rounds of the clock leaf split, later clocks for nine gated branches whose registers missed setup, and two repair rounds. From run 21's database it reads setup -28.6 ps on 49 endpoints at SS (TNS -0.31 ns, from -69.7 ps on 1,366), hold +5.0 ps at FF on every clock and one register clock pin over 52 ps, on the global route's estimate (`runs/excerpts/22-grt-repair.txt`). Its detailed route (`make route FLOW_THREADS=12`) ended with no violation in 2 h 39 min at 46.3 GB (`runs/excerpts/22-route.txt`), and filled as it came out (`make gds FINISH_FROM=route`), with no repair on routed parasitics, it misses `core_clk` setup at SS by 38.95 ps on 493 endpoints (TNS -5.4 ns) and meets hold at FF on every clock (+1.4 ps), on the flow's own extraction (`runs/excerpts/22-final.txt`); the worst endpoints are tag entries of lane 2's reorder buffer. The routed repairs (`make eco`, `make eco_grt`, `make eco_route`, `make eco_vt`) and the sign-off run of the present RTL's layout have not been made. `make handoff` wrote and checked the hand-off views (GDS, abstract LEF, Liberty at SS and FF, each from a session with its own corner alone, netlist, SPEF, SDC, pin order) from run 22's final database, and `make handoff_bad` stops on each of its five planted faults (`runs/excerpts/22-handoff.txt`); since that database misses setup and has not been through the sign-off command, the views are not handed off (`handoff` in `signoff/pending`).
+The design is not signed off. The present RTL is routed with no router violation, and misses setup by 38.95 ps as routed. The present RTL differs from the RTL of commit a915528 by two fixes: every reset synchronizer now asserts its output on clock edges, so that a lane reset no longer reaches the elastic buffer's write pointer between edges (commit d58b852), and the merge keeps the sections of lanes disabled in `LANE_ENABLE` out of combining (commit 193bdf1). Each fix has a test that fails on the RTL before it. On the present RTL the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` pass (`signoff run --only`, run 22, `runs/excerpts/22-function.txt`): `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 99.17% of lines and 97.99% of branches covered, 27 of 30 mutants caught and 20 of 20 in control logic. Run 21 (`runs/21-lane-enable-and-reset-sync.rst`) took the present RTL from synthesis to global route: no overflow, and `core_clk` setup at SS -72.8 ps on 1,163 endpoints on the global route's estimate, caused by clock leaf nets that the global route made much slower than the tree saw them. The global router keeps only clock nets that drive no register on the clock layers, so every leaf net is routed on the signal layers. Run 22 (`runs/22-grt-repair.rst`) adds the flow stage `make grt_repair` between the global and the detailed route: a new global route of every net, two rounds of the clock leaf split, later clocks for nine gated branches whose registers missed setup, and two repair rounds. From run 21's database it reads setup -28.6 ps on 49 endpoints at SS (TNS -0.31 ns, from -69.7 ps on 1,366), hold +5.0 ps at FF on every clock and one register clock pin over 52 ps, on the global route's estimate (`runs/excerpts/22-grt-repair.txt`). Its detailed route (`make route FLOW_THREADS=12`) ended with no violation in 2 h 39 min at 46.3 GB (`runs/excerpts/22-route.txt`), and filled as it came out (`make gds FINISH_FROM=route`), with no repair on routed parasitics, it misses `core_clk` setup at SS by 38.95 ps on 493 endpoints (TNS -5.4 ns) and meets hold at FF on every clock (+1.4 ps), on the flow's own extraction (`runs/excerpts/22-final.txt`); the worst endpoints are tag entries of lane 2's reorder buffer. Both passes of the routed repair ran on that route (`make eco_grt`, `runs/excerpts/22-eco.txt`) and read setup -40.7 ps on 34 endpoints at SS (TNS -0.58 ns) and hold +5.05 ps on the new global route's estimate; its detailed route (`make eco_route`), the VT swaps (`make eco_vt`) and a whole sign-off run of the present RTL's layout have not been made. `make handoff` wrote and checked the hand-off views (GDS, abstract LEF, Liberty at SS and FF, each from a session with its own corner alone, netlist, SPEF, SDC, pin order) from run 22's final database, and `make handoff_bad` stops on each of its five planted faults (`runs/excerpts/22-handoff.txt`); since that database misses setup and has not been through the sign-off command, the views are not handed off (`handoff` in `signoff/pending`).
 
 Everything below that names runs 16 to 20 is of the RTL of commit a915528, before the two fixes. The newest layout is run 20 (`runs/20-vt-swap.rst`): the RTL of commit a915528 through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit in the flow's slow-corner report, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) on run 20's GDS (`runs/excerpts/20-signoff.txt`) passes every timing item of `slack` in both modes at every corner, for the first time in the project: its worst setup slack is +0.9 ps (func, SS) and its worst hold slack +2.7 ps (FF, both modes), and its one failing item says that the pending row for `slack` must go, which it has. The same run passes `lock`, `size`, `structure`, `design`, `equiv`, `lvs`, `gatesim`, `drc` (122 of 609 windows), `rtl`, `crossings`, `power`, `placement`, `grid`, `ir`, `macros`, `parasitics` and `corners`, finds `antenna` N/A (the kit has no antenna rules), and keeps `electrical` open as listed: 6 pins over the 0.32 ns slew limit at SS, 24 at TT and 26 at FF, on nets for whose drivers the VT-swap stage found no faster twin. `clocks` passes every item too, with every one of the 20,517 clock pins within the 60 ps slew limit at TT (worst 51.9 ps), and its one failing item likewise asked that its pending row go, which it has; `sdc`, `constrained`, `exceptions` and `routing` pass. `goals` could not run, since the figures it reads come from the bench, which this run left out, and the run ended SIGNOFF FAIL on `slack`, `clocks` and `goals` for those reasons. A whole run with the pending list as it now stands has not been made. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
 
@@ -41,7 +41,7 @@ Open, each listed in `signoff/pending`:
 - Size: 116,676 synthesized cells and 127,193 placed instances against the estimate of 50,000 (132,665 cells and 9,477 taps in run 16), with `SECTION_TAGS` at 4, the bottom of its range (`runs/00-first-synthesis.rst`).
 - Lane skew: at `SECTION_TAGS` = 4 a lane that lags a full-rate partner with 52-PRB sections by more than 1.45 us is cut, short of the 1.6 to 1.95 us that the review cases ask for. Each cut copy is counted.
 
-The figures below name their runs. Run 22's stage `grt_repair`, its detailed route, fill and GDS ran the flow scripts of commit 3eaea57 on run 21's global route, and its function checks the checkout of commit 2d03059. Run 21 ran the present RTL (commits d58b852 and 193bdf1) with the flow scripts of commit bbf2380 and the constraints of commit d58b852 from synthesis to global route, and its hand-off trial the scripts of commit 23232b5. Run 20's VT swaps ran `flow/eco_vt.tcl` and `flow/eco_vt_apply.tcl` of commit e173da3 on run 19's routed database, and its fill and GDS the scripts of that commit (`make gds FINISH_FROM=eco_vt`); its repair session is a trial whose script differs in its last part only, and the committed script chose the same 176 swaps on the same database (`runs/excerpts/20-vt-swap.txt`). Its sign-off run read the design, constraint and sign-off files of commit 8a40d71, the pending list included, which commit e173da3 left unchanged. Run 19's detailed route ran `flow/eco_route.tcl` of commit 478c4a6 on the database that its final repair wrote. Run 19's final repair ran the stage scripts of commit 478c4a6 on run 16's routed database, with the second repair round of commit 3ab5334 in its second pass, and its earlier versions those that `runs/19-second-pass.rst` names. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9, and its `drc` and `lvs` again, on a GDS that the fill and GDS scripts of commit 13c7865 wrote by hand from its database written before extraction (`build/flowG`), the checkout of commit 38dcc8c. The repair of `runs/excerpts/18-eco.txt` ran the stage scripts of commit 38dcc8c. Run 16 ran the RTL of commit a915528 with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 to 20 that of commit a915528. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the RTL of commit a915528 on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered. On the present RTL the present bench (`tb/run_bench.sh`, twelve runs) passes and reads 7.99 and 24, and `signoff run --only lock,design,bench,coverage,mutants` (run 22) passes all five, with the same figures, 99.17% of lines, 97.99% of branches and the same three surviving mutants.
+The figures below name their runs. Run 22's stage `grt_repair`, its detailed route, fill, GDS and hand-off views ran the flow scripts of commit 3eaea57 on run 21's global route, its routed repair those of commit 55fa64c (the same stage scripts), and its function checks the checkout of commit 2d03059. Run 21 ran the present RTL (commits d58b852 and 193bdf1) with the flow scripts of commit bbf2380 and the constraints of commit d58b852 from synthesis to global route, and its hand-off trial the scripts of commit 23232b5. Run 20's VT swaps ran `flow/eco_vt.tcl` and `flow/eco_vt_apply.tcl` of commit e173da3 on run 19's routed database, and its fill and GDS the scripts of that commit (`make gds FINISH_FROM=eco_vt`); its repair session is a trial whose script differs in its last part only, and the committed script chose the same 176 swaps on the same database (`runs/excerpts/20-vt-swap.txt`). Its sign-off run read the design, constraint and sign-off files of commit 8a40d71, the pending list included, which commit e173da3 left unchanged. Run 19's detailed route ran `flow/eco_route.tcl` of commit 478c4a6 on the database that its final repair wrote. Run 19's final repair ran the stage scripts of commit 478c4a6 on run 16's routed database, with the second repair round of commit 3ab5334 in its second pass, and its earlier versions those that `runs/19-second-pass.rst` names. Run 17 repaired run 16's routed database and routed it again with `flow/eco.tcl`, `flow/useful_skew.tcl`, `flow/clock_slew.tcl` and `flow/eco_route.tcl` of commit d3a34f9, and filled and streamed it with the scripts of commit 13c7865; its sign-off checks ran the checkout of commit 7b56ad7, whose design files are those of d0bb794 with the repair of d3a34f9, and its `drc` and `lvs` again, on a GDS that the fill and GDS scripts of commit 13c7865 wrote by hand from its database written before extraction (`build/flowG`), the checkout of commit 38dcc8c. The repair of `runs/excerpts/18-eco.txt` ran the stage scripts of commit 38dcc8c. Run 16 ran the RTL of commit a915528 with the flow scripts of commit d0bb794, the last commit whose files its results depend on up to the GDS, and its repair on the routed database ran `flow/eco.tcl` and `flow/useful_skew.tcl` of commit ad78fb5; its own checks and shift simulation ran the scripts of commit d0bb794, and its whole sign-off run the checkout of commit 42faa53, whose design files are those of d0bb794. Run 15 ran the flow scripts of commit daa3a38, and runs 12 to 14 earlier states of them that `runs/12-rebuild-and-retiming.rst` describes; run 12 used the frozen RTL, run 13 the RTL of commit a458c2b, and runs 14 to 20 that of commit a915528. Run 11 routed run 10's global route with `flow/detail_route.tcl` as it stands since commit 46cf363, and filled it with `flow/finish.tcl` of commit eaa947d; its repair ran `flow/eco.tcl` of that commit, with the detailed route still in the same session, and again with the later gated branches of commit 3c76a10. Run 07 used the RTL of commit 262ff7a and the flow scripts of commit 95b54ff; runs 09 and 10 the RTL of commit 6290438 and the flow scripts that their record names. The bench figures come from the present bench on the RTL of commit 6290438, and were read again on the RTL of commit a915528 on the replaced machine with `signoff run --only lock,design,bench,coverage,mutants`: all five pass, with `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 90% of mutants caught (100% in control logic), 99.17% of lines and 98.03% of branches covered. On the present RTL the present bench (`tb/run_bench.sh`, twelve runs) passes and reads 7.99 and 24, and `signoff run --only lock,design,bench,coverage,mutants` (run 22) passes all five, with the same figures, 99.17% of lines, 97.99% of branches and the same three surviving mutants.
 
 ## Targets
 

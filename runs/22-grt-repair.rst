@@ -80,3 +80,8 @@ What was not done
 -----------------
 
 The routed repair's detailed route (``make eco_route``, about 2 h 40 min on 12 threads), its VT swaps (``make eco_vt``), their fill and GDS, and a whole sign-off run on that GDS have not run, for want of time in the session. The setup misses are the next work; on run 16's route the routed repair and its second route took -66.8 ps to -23.7 ps, and run 20's VT swaps to +0.9 ps.
+
+Sign-off run on this GDS
+------------------------
+
+``signoff run`` with every check but ``bench``, ``coverage``, ``mutants``, ``goals`` and ``record`` ran on this run's GDS (route as it came out, before the routed repair), on 10 cores, in 5,011 s (``excerpts/22-signoff.txt``). It ended SIGNOFF FAIL on ``slack`` and ``gatesim``, with ``electrical`` open. ``slack``: setup in func at SS -38.954 ps on 493 endpoints (TNS 5.397 ns), as the flow's extraction reads; every hold item and every other mode and corner passes. ``electrical``: 32 pins over the 0.32 ns slew limit at SS, 39 at TT, 81 at FF. ``gatesim`` fails all 24 items, on the synthesized and the final netlist alike: from a random start (seed 1) and from all ones, the bench reports ``m_axis_tvalid`` high while ``core_rst_n`` is low at 1.412 ns. The reset synchronizers now assert on clock edges (commit d58b852), so the egress output register, from an arbitrary start, holds its value until the synchronized reset reaches it a few ``core_clk`` edges into the reset, and the bench's check of the output during reset fires at once. This is a conflict between the fix and the bench's reset rule (or the interface chapter's reset text) that has not been resolved; it is a listed miss. ``drc``, ``lvs``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``, ``power``, ``ir``, ``placement``, ``grid``, ``macros``, ``parasitics``, ``corners``, ``size``, ``design`` and ``lock`` pass.

@@ -8,7 +8,7 @@ Routed and filled design of run 22 (`runs/22-grt-repair.rst`), the present RTL, 
 
 ## Status
 
-The design is not signed off. The present RTL is routed with no router violation, and misses setup by 38.95 ps as routed. The present RTL differs from the RTL of commit a915528 by two fixes: every reset synchronizer now asserts its output on clock edges, so that a lane reset no longer reaches the elastic buffer's write pointer between edges (commit d58b852), and the merge keeps the sections of lanes disabled in `LANE_ENABLE` out of combining (commit 193bdf1). Each fix has a test that fails on the RTL before it. On the present RTL the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` pass (`signoff run --only`, run 22, `runs/excerpts/22-function.txt`): `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 99.17% of lines and 97.99% of branches covered, 27 of 30 mutants caught and 20 of 20 in control logic. Run 21 (`runs/21-lane-enable-and-reset-sync.rst`) took the present RTL from synthesis to global route: no overflow, and `core_clk` setup at SS -72.8 ps on 1,163 endpoints on the global route's estimate, caused by clock leaf nets that the global route made much slower than the tree saw them. The global router keeps only clock nets that drive no register on the clock layers, so every leaf net is routed on the signal layers. Run 22 (`runs/22-grt-repair.rst`) adds the flow stage `make grt_repair` between the global and the detailed route: a new global route of every net, two rounds of the clock leaf split, later clocks for nine gated branches whose registers missed setup, and two repair rounds. From run 21's database it reads setup -28.6 ps on 49 endpoints at SS (TNS -0.31 ns, from -69.7 ps on 1,366), hold +5.0 ps at FF on every clock and one register clock pin over 52 ps, on the global route's estimate (`runs/excerpts/22-grt-repair.txt`). Its detailed route (`make route FLOW_THREADS=12`) ended with no violation in 2 h 39 min at 46.3 GB (`runs/excerpts/22-route.txt`), and filled as it came out (`make gds FINISH_FROM=route`), with no repair on routed parasitics, it misses `core_clk` setup at SS by 38.95 ps on 493 endpoints (TNS -5.4 ns) and meets hold at FF on every clock (+1.4 ps), on the flow's own extraction (`runs/excerpts/22-final.txt`); the worst endpoints are tag entries of lane 2's reorder buffer. Both passes of the routed repair ran on that route (`make eco_grt`, `runs/excerpts/22-eco.txt`) and read setup -40.7 ps on 34 endpoints at SS (TNS -0.58 ns) and hold +5.05 ps on the new global route's estimate; its detailed route (`make eco_route`), the VT swaps (`make eco_vt`) and a whole sign-off run of the present RTL's layout have not been made. `make handoff` wrote and checked the hand-off views (GDS, abstract LEF, Liberty at SS and FF, each from a session with its own corner alone, netlist, SPEF, SDC, pin order) from run 22's final database, and `make handoff_bad` stops on each of its five planted faults (`runs/excerpts/22-handoff.txt`); since that database misses setup and has not been through the sign-off command, the views are not handed off (`handoff` in `signoff/pending`).
+The design is not signed off. The present RTL is routed with no router violation, and misses setup by 38.95 ps as routed. The present RTL differs from the RTL of commit a915528 by two fixes: every reset synchronizer now asserts its output on clock edges, so that a lane reset no longer reaches the elastic buffer's write pointer between edges (commit d58b852), and the merge keeps the sections of lanes disabled in `LANE_ENABLE` out of combining (commit 193bdf1). Each fix has a test that fails on the RTL before it. On the present RTL the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` pass (`signoff run --only`, run 22, `runs/excerpts/22-function.txt`): `bench_prb_cycles` 7.99, `bench_latency_cycles` 24, 99.17% of lines and 97.99% of branches covered, 27 of 30 mutants caught and 20 of 20 in control logic. Run 21 (`runs/21-lane-enable-and-reset-sync.rst`) took the present RTL from synthesis to global route: no overflow, and `core_clk` setup at SS -72.8 ps on 1,163 endpoints on the global route's estimate, caused by clock leaf nets that the global route made much slower than the tree saw them. The global router keeps only clock nets that drive no register on the clock layers, so every leaf net is routed on the signal layers. Run 22 (`runs/22-grt-repair.rst`) adds the flow stage `make grt_repair` between the global and the detailed route: a new global route of every net, two rounds of the clock leaf split, later clocks for nine gated branches whose registers missed setup, and two repair rounds. From run 21's database it reads setup -28.6 ps on 49 endpoints at SS (TNS -0.31 ns, from -69.7 ps on 1,366), hold +5.0 ps at FF on every clock and one register clock pin over 52 ps, on the global route's estimate (`runs/excerpts/22-grt-repair.txt`). Its detailed route (`make route FLOW_THREADS=12`) ended with no violation in 2 h 39 min at 46.3 GB (`runs/excerpts/22-route.txt`), and filled as it came out (`make gds FINISH_FROM=route`), with no repair on routed parasitics, it misses `core_clk` setup at SS by 38.95 ps on 493 endpoints (TNS -5.4 ns) and meets hold at FF on every clock (+1.4 ps), on the flow's own extraction (`runs/excerpts/22-final.txt`); the worst endpoints are tag entries of lane 2's reorder buffer. Both passes of the routed repair ran on that route (`make eco_grt`, `runs/excerpts/22-eco.txt`) and read setup -40.7 ps on 34 endpoints at SS (TNS -0.58 ns) and hold +5.05 ps on the new global route's estimate; its detailed route (`make eco_route`), the VT swaps (`make eco_vt`) and a whole sign-off run of the present RTL's layout have not been made. The sign-off command on run 22's GDS as routed (`runs/excerpts/22-signoff.txt`) fails `slack` (setup -38.954 ps at SS) and `gatesim` (all 24 items: from random and all-ones starts the bench sees `m_axis_tvalid` high at 1.412 ns while `core_rst_n` is low, since the reset synchronizers now assert on clock edges; unresolved, a listed miss), keeps `electrical` open (32 pins over at SS), and passes `drc`, `lvs`, `equiv`, `rtl`, `clocks` and the other 15 checks it ran. `make handoff` wrote and checked the hand-off views (GDS, abstract LEF, Liberty at SS and FF, each from a session with its own corner alone, netlist, SPEF, SDC, pin order) from run 22's final database, and `make handoff_bad` stops on each of its five planted faults (`runs/excerpts/22-handoff.txt`); since that database misses setup and has not been through the sign-off command, the views are not handed off (`handoff` in `signoff/pending`).
 
 Everything below that names runs 16 to 20 is of the RTL of commit a915528, before the two fixes. The newest layout is run 20 (`runs/20-vt-swap.rst`): the RTL of commit a915528 through the flow of commit d0bb794 to run 16's detailed route, repaired on its routed parasitics and again on a new global route of every net, routed again from those guides with no violation (run 19, `runs/19-second-pass.rst`, 3 h 58 min), and then given 176 threshold-voltage swaps that keep every wire in place (`make eco_vt`, stage scripts of commit e173da3). In the flow's extraction of its routed wires `core_clk` meets setup at SS by 0.91 ps and hold at FF by 2.7 ps, and every lane clock meets both (`runs/excerpts/20-vt-swap.txt`); 26 pins stay over the 0.32 ns slew limit in the flow's slow-corner report, on nets for whose drivers the stage found no faster twin. Before the swaps the same route read -23.7 ps on 173 endpoints (`runs/excerpts/19-route.txt`), and run 16's route as it came out -66.8 ps on 482. A sign-off run of every check but `bench`, `coverage` and `mutants` (whose RTL and bench have not changed since they passed in run 16's whole run) on run 20's GDS (`runs/excerpts/20-signoff.txt`) passes every timing item of `slack` in both modes at every corner, for the first time in the project: its worst setup slack is +0.9 ps (func, SS) and its worst hold slack +2.7 ps (FF, both modes), and its one failing item says that the pending row for `slack` must go, which it has. The same run passes `lock`, `size`, `structure`, `design`, `equiv`, `lvs`, `gatesim`, `drc` (122 of 609 windows), `rtl`, `crossings`, `power`, `placement`, `grid`, `ir`, `macros`, `parasitics` and `corners`, finds `antenna` N/A (the kit has no antenna rules), and keeps `electrical` open as listed: 6 pins over the 0.32 ns slew limit at SS, 24 at TT and 26 at FF, on nets for whose drivers the VT-swap stage found no faster twin. `clocks` passes every item too, with every one of the 20,517 clock pins within the 60 ps slew limit at TT (worst 51.9 ps), and its one failing item likewise asked that its pending row go, which it has; `sdc`, `constrained`, `exceptions` and `routing` pass. `goals` could not run, since the figures it reads come from the bench, which this run left out, and the run ended SIGNOFF FAIL on `slack`, `clocks` and `goals` for those reasons. A whole run with the pending list as it now stands has not been made. The last whole sign-off run, on run 16's GDS, and the history of the routed results of runs 16 to 19 are in the section after the targets.
 

@@ -42,6 +42,7 @@ include flow/flow.mk
 include scripts/own_checks.mk
 -include model/murphi/model.mk
 include scripts/scan.mk
+include eco/eco.mk
 
 ci:
 	bash scripts/ci.sh

@@ -472,7 +472,7 @@ Each reset input is asynchronous. It passes two flops in each domain that it res
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - clears the core domain, the configuration and counters included, flushes every elastic buffer and resets every lane receiver. ``m_axis_tvalid`` is low while the core domain is in reset, and ``m_axis_tready`` is ignored.
+     - clears the core domain, the configuration and counters included, flushes every elastic buffer and resets every lane receiver. ``m_axis_tvalid`` is gated by ``core_rst_n`` itself, so it is low from the first core edge after ``core_rst_n`` falls, and from the first core edge on at power-up with ``core_rst_n`` low. It stays low until the core domain leaves reset, and ``m_axis_tready`` is ignored meanwhile.
    * - ``rxN_rst_n``
      - lane N drops the frame in flight, and the words of lane N are ignored while it lasts. Sections of lane N that were already committed are kept and still combined. The merge does not wait for lane N while its reset lasts. The counters and configuration are kept, and a configuration message that lane N holds when the reset comes is still carried out and answered.
 

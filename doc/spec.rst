@@ -73,7 +73,7 @@ Clocks and resets
 
 The five clocks are mutually asynchronous. In scan shift (``scan_en`` and ``test_mode`` at 1) every root runs at 100 MHz. Chains never mix clock domains.
 
-Every reset synchronizer (``reset_sync``) passes its input through two plain flops, so its output is asserted and released on clock edges, two edges after the input changes. Its output is used as a synchronous reset in its domain, because no ASAP7 scan flop has an asynchronous reset. It also gates logic in front of registers that it does not reset, such as ``word_valid`` in front of the elastic buffer write pointer and the entry clock gates. An output that rose between clock edges would reach those registers at a time unrelated to the clock, so that one edge could load some bits of the write pointer and not others. ``test_mode`` selects the raw reset in place of the synchronizer output. Each domain has these reset sources.
+Every reset synchronizer (``reset_sync``) passes its input through two plain flops, so its output is asserted and released on clock edges, two edges after the input changes. Its output is used as a synchronous reset in its domain, because no ASAP7 scan flop has an asynchronous reset. The synchronous reset reaches the egress valid register at the third core edge after ``core_rst_n`` falls, so ``m_axis_tvalid`` is that register ANDed with ``core_rst_n`` at the port, which AXI4-Stream's rule of TVALID low during reset requires. The raw reset reaches no register or clock-gate enable of the block this way. It also gates logic in front of registers that it does not reset, such as ``word_valid`` in front of the elastic buffer write pointer and the entry clock gates. An output that rose between clock edges would reach those registers at a time unrelated to the clock, so that one edge could load some bits of the write pointer and not others. ``test_mode`` selects the raw reset in place of the synchronizer output. Each domain has these reset sources.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ Every clock gate (``clock_gate``, an ``ICGx1`` cell) is enabled while its domain
 Clock-domain crossings
 ----------------------
 
-Every signal that passes between clocks, and every asynchronous input, is listed below, for each lane N. Every synchronizer, ``bit_sync`` and ``reset_sync`` alike, has two stages of plain ``DFFHQNx1`` flops in no scan chain. Every path in the table is bounded to 700 ps with ``set_max_delay -ignore_clock_latency`` and has no hold check. ``st_time``, ``m_axis_tready`` and the lane words are timed against their own clocks, and the configuration registers, counters and section tags are read only in ``core_clk``, so none of them crosses.
+Every signal that passes between clocks, and every asynchronous input, is listed below, for each lane N. Every synchronizer, ``bit_sync`` and ``reset_sync`` alike, has two stages of plain ``DFFHQNx1`` flops in no scan chain. Every path in the table that ends at a register is bounded to 700 ps with ``set_max_delay -ignore_clock_latency`` and has no hold check. The path of ``core_rst_n`` to ``m_axis_tvalid`` is timed as a ``core_clk`` path, from the reset's input arrival to the stream's output budget. ``st_time``, ``m_axis_tready`` and the lane words are timed against their own clocks, and the configuration registers, counters and section tags are read only in ``core_clk``, so none of them crosses.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +138,11 @@ Every signal that passes between clocks, and every asynchronous input, is listed
      - ``core_clk`` and every ``rx_clkN``
      - ``reset_sync`` in each domain
      - asserted and released two edges of each clock after the input changes
+   * - ``core_rst_n``
+     - asynchronous
+     - ``m_axis_tvalid`` (output port)
+     - AND gate at the port
+     - reaches no register of the block, and the MAC's stream input is reset by the same input
    * - ``rxN_rst_n``
      - asynchronous
      - ``rx_clkN``
@@ -214,7 +219,7 @@ The combine has 24 multipliers of 9 by 12 bits and takes a PRB in four cycles, s
 Egress
 ~~~~~~
 
-The egress keeps a queue of two section headers from the reader and a buffer of 4 combined PRBs. It sends the two header beats of a section while the combine works, then packs the 28-byte PRBs into 16-byte beats. Configuration answers from control go out only between packets. The output is registered, with a two-entry skid buffer on ``m_axis_tready``, so that ``m_axis_tready`` reaches only a few gates. When ``m_axis_tready`` stays low the skid buffer fills, the egress stops taking PRBs, the reader runs out of credits and stops reading, and the merge stops once its descriptor buffer is full. Nothing in between is lost.
+The egress keeps a queue of two section headers from the reader and a buffer of 4 combined PRBs. It sends the two header beats of a section while the combine works, then packs the 28-byte PRBs into 16-byte beats. Configuration answers from control go out only between packets. The output is registered, and ``m_axis_tvalid`` is also gated by ``core_rst_n`` (see Clocks and resets), with a two-entry skid buffer on ``m_axis_tready``, so that ``m_axis_tready`` reaches only a few gates. When ``m_axis_tready`` stays low the skid buffer fills, the egress stops taking PRBs, the reader runs out of credits and stops reading, and the merge stops once its descriptor buffer is full. Nothing in between is lost.
 
 Control
 ~~~~~~~

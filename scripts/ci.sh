@@ -68,8 +68,9 @@ verdict() {
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log"
 }
 
+# the function checks judge the RTL and bench that the layout carries: the frozen RTL with the ECO's patch
 signoff_function() {
-  signoff run signoff/guava_ulc.toml --only lock,design,bench,coverage,mutants -j 7 --out "$out/signoff" && verdict "$out/signoff.log"
+  make eco-src && signoff run signoff/guava_ulc_eco.toml --only lock,design,bench,coverage,mutants -j 7 --out "$out/signoff" && verdict "$out/signoff.log"
 }
 
 signoff_early() {
